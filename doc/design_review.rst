@@ -1,0 +1,226 @@
+=======================
+wsg_slice design review
+=======================
+
+The plan was checked against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Each row below
+is a case that broke the plan, with the fix now in *wsg_slice specification*
+and *wsg_slice interface*, and the test or run that covers it. Rows R1 to R13
+come from the first check of the plan and R14 to R18 from a second one. R19
+and R20 were found while the specification was written. The run names are
+those of the testbench plan in the specification, section Verification and
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A two-cycle table stall starts at odd cycle 101, where a bank 2 and 3
+       read is due. If the head resumes on the next even cycle the stall lasts
+       three cycles, and at 104 banks 2 and 3 are read while the write-back of
+       their read from 99 lands on them. The pairs after it collide as well.
+     - serious
+     - The stall register rises and falls only on an even phase, whatever the
+       cause.
+     - ``test=tables``, table reads and writes in traffic at every phase
+       offset, with the assertion that no bank is read and written at one edge
+   * - R2
+     - The evaluator reads word 2p at edge c and a table stall rises at c. The
+       head's capture register is gated at c+1, and the APB access replaces
+       the macro's output, so the next visibility takes the APB word as its u
+       taps. About 5 in 32 table accesses during traffic hit this.
+     - serious
+     - Each SRAM's read data is captured one cycle after its read, on a clock
+       that the stall does not gate.
+     - ``test=tables``, as R1 with a table read in flight at each offset
+   * - R3
+     - A tile close stalls the slice for about 1,300 cycles. The ingress copy
+       of the stall gated the skid buffer with TREADY frozen at 1, so each
+       beat that the sorter sent completed its handshake and was lost.
+     - serious
+     - The skid buffer's write side and TREADY flop run in each cycle, and the
+       stall only holds the pop.
+     - ``test=stalls``, beats offered without a gap through hazard, drain,
+       table and post-reset stalls
+   * - R4
+     - The drain group's clock gate took the stall, whose causes include the
+       post-reset clear, so the clear's address counter stood still and
+       TREADY stayed low. Exempting the clear alone still let a table stall
+       hold ``m_drain_valid`` at 1 and repeat a beat.
+     - serious
+     - The drain unit, its bank accesses and its east registers do not take
+       the stall.
+     - ``test=drain``, a table access during a drain and 256 beats a layer,
+       and ``test=resets`` for the clear
+   * - R5
+     - A visibility with w first 254 touches layers 254 to 257, which left on
+       an 8-bit tag as 254, 255, 0 and 1, so the combiner added them into
+       layers 0 and 1.
+     - serious
+     - Layer numbers are 9 bits inside and on ``m_drain_layer``.
+     - ``test=drain``, w first 252 to 255 with tile close, tags checked
+   * - R6
+     - The kit's model of the SRAM ORs each write into the old word. The
+       post-reset clear leaves X and each read-modify-write ORs into the old
+       sum.
+     - serious
+     - The project keeps a model of the macro (replace on write, old
+       word on a read during a write, X after an edge without ``ce_in``) and
+       names it in the sign-off configuration.
+     - all bench runs use it, and the netlist runs agree
+   * - R7
+     - The last beat of tile A has u cell 26 and tile close and is dropped
+       whole. Layers 10 to 13 stay resident, the first beats of tile B are
+       dropped as below the base, and tile B later adds into tile A's sums.
+     - serious
+     - A dropped beat still performs its tile close.
+     - ``test=window``, an out-of-contract last beat followed by a tile with a
+       lower w
+   * - R8
+     - ``rst_n`` falls between edges k and k+1. The synchronizer's output
+       fell at once, but the TREADY flop resets on an edge, so a beat
+       completed at k+1 while the skid buffer was being reset. ``apb_pready``
+       had the same fault.
+     - moderate
+     - Each ready output is its flop ANDed with the domain's internal reset.
+     - ``test=resets``, each reset in mid-traffic at several phases, with the
+       assertion that no handshake completes in reset
+   * - R9
+     - Two retiring layers drained at one beat a cycle each sent beats of
+       layer B+1 before the last beat of layer B.
+     - moderate
+     - Each layer's 256 beats leave back to back in address order, layers in
+       ascending order, and a layer's clear overlaps the next layer's reads.
+     - ``test=drain``, beat order and ``m_drain_last``
+   * - R10
+     - (11,000 + 17 x 702.24) / (245 x 163) = 57.4%, below the 62% target.
+       At 62% the core is 236 x 157 um, narrower than the 238.8 um that the
+       columns needed.
+     - moderate
+     - Width budget of 33 + 4 x 47.5 + 3 + 9 = 235 um, and the outline at
+       freeze derived as (placed cell area + 11,938 um²) / 0.62 at 3:2.
+     - floorplan check in CI (utilization, macro places, channel widths)
+   * - R11
+     - The SRAM Liberty gives 2 x 1.345 pJ a cycle at 1.41 GHz plus 0.13 mW,
+       3.9 mW a bank, and the banks are clocked in each cycle while gridding.
+       A grid sized for 3 mW fails at sign-off. The table, clocked in each
+       cycle, would also draw 3.9 mW against its 1 mW.
+     - moderate
+     - Straps sized for 4 mW a bank, and the table's clock gated open only
+       for its reads and APB accesses.
+     - sign-off ir check, and the table's power from the instance report of
+       the power check
+   * - R12
+     - A clock pin at the north centre (x = 122.5 um in the earlier outline)
+       falls on a north-row bank, so the clock's first buffer lands 42 um
+       inside, past the macro.
+     - minor
+     - ``clk`` and ``rst_n`` over a channel mouth near the centre.
+     - floorplan check in CI (pin sides and places)
+   * - R13
+     - At 2 lanes the schedule gives 64 cycles a visibility, so the 32-cycle
+       throughput goal fails.
+     - minor
+     - None. We build 4 lanes, and the goal follows the lane count set at
+       first synthesis.
+     - ``test=workload``, ``FIGURE vis_interval_cycles``
+   * - R14
+     - The evaluator reads tap word A in cycle 1, and an APB table read of
+       word B stalls cycles 2 and 3. A and then B are captured into one
+       ungated holding register, and the head resumes to grid the whole
+       visibility with B. A hazard stall over two evaluator reads does the
+       same without APB traffic. Only some alignments fail.
+     - serious
+     - Each of the evaluator's five words has a separate holding register,
+       loaded only by that word's read. APB table reads are captured in a
+       separate register (specification, section Kernel table and load
+       mode).
+     - ``test=tables``, table reads at every phase offset and hazard stalls
+       over the evaluator's reads, coefficients checked per visibility
+   * - R15
+     - Reloading the table takes over 10,000 cycles of APB traffic, and the
+       plan stalled only two cycles per word. About 320 visibilities were
+       gridded meanwhile, some with new u taps and old layer weights. Tests
+       that load the table before traffic pass.
+     - serious
+     - Table writes are accepted only in load mode, which stops the head. A
+       visibility whose five words were not all read when load mode began
+       reads them again after it ends (interface, section Table access).
+     - ``test=load``, reloads during traffic with each visibility checked
+       against one table state, and writes outside load mode ending in
+       PSLVERR with the table unchanged
+   * - R16
+     - ``rst_n`` falls just before an edge while a table write is being
+       loaded into the SRAM command flops. The unsynchronized assertion
+       reaches the address flops in time and the enable flops too late, so
+       the next edge writes word 0 of the table, which no reset reloads.
+       TREADY could also fall inside the sorter's setup window. Static timing
+       and zero-delay simulation both miss this.
+     - serious
+     - Resets are synchronized in assertion and release, launched from a
+       clocked flop, timed as ordinary paths, and used for the ready gating
+       (interface and specification, sections Resets).
+     - ``test=resets``, each reset at each phase against the other clock,
+       at minimum length and from a random start state, and sign-off timing
+       of the reset paths
+   * - R17
+     - A visibility waits in the head during a drain, with the head's clock
+       gates closed by the stall, when ``rst_n`` falls. The stall copies
+       reset to 1 for the clear, the gates stay closed, and the head's flops
+       do not see the edge that resets them. The old visibility is gridded into
+       the freshly cleared banks.
+     - serious
+     - Each functional clock gate that feeds resettable flops is forced open
+       while its domain is in reset (specification, section Resets).
+     - ``test=resets``, a core reset during a drain stall with a visibility
+       held in the head, from a random start state, and the four-state reset
+       simulation
+   * - R18
+     - After a tile close the first beat (u cell 30, w first 50) is dropped
+       and the next has w first 10. Whether the dropped beat set the base
+       decides whether all later beats are dropped. A lone dropped beat with
+       tile close left the drained layers undefined.
+     - moderate
+     - A dropped beat neither sets nor moves the window and is no hazard
+       predecessor. Its tile close drains the resident layers, or none if the
+       window is empty (interface, section Window, retire and drain).
+     - ``test=window``, a dropped first beat followed by a lower w, a lone
+       dropped beat with tile close on an empty window, and a dropped beat
+       between a hazard pair
+   * - R19
+     - The core reset synchronizer stands beside the ``rst_n`` pin at the
+       north centre, and ``s_axis_tready`` is gated by its output. The path
+       runs about 180 um to the west edge and, with the gate and the output
+       buffer, needs about 260 ps against the 217 ps left inside the 320 ps
+       budget. Gating at a leaf of a die-wide reset tree would be worse still.
+     - moderate
+     - The core synchronizer is placed in the west column beside the
+       ingress, and TREADY takes its output directly. The other core
+       registers take their reset from a registered copy per group.
+     - sign-off timing of the ``s_axis_tready`` port budget
+   * - R20
+     - The east column is 9.72 um wide beside lane 3's banks, and rows under
+       14 um beside a macro get no taps. A drain output register placed by an
+       east pin at y = 20 um would have no tap in its row, as would a cell in
+       the 1 um gaps between stripes.
+     - minor
+     - Drain pins and output registers within the central band's height,
+       with hard placement blockages over the short rows and the gaps.
+     - early sign-off tap rule in CI, and the floorplan check (keep-outs and
+       pin places)
+
+The check also worked through cases that hold. Only row 7 of a visibility can
+meet row 0 of its successor, with a hold of 0, 2 or 4 cycles (all u and v
+pairs enumerated). The read-modify-write has no bank conflict under the phase
+rule. The arithmetic widths fit, since the weighted visibility needs 17 bits
+and the lane product 23. The stall, broadcast, drain and port budgets close at
+SS with room, and the first drain beat reaches the port three cycles after its
+read. Without the early SRAM clock, hold at the SRAM inputs at FF is short by
+about 10 to 25 ps per input, depending on the driving flop, and the
+specification's section SRAM hold at FF shows how the early clock recovers it.

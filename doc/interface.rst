@@ -1,0 +1,500 @@
+=====================
+wsg_slice interface
+=====================
+
+``wsg_slice`` grids radio visibilities with w-stacking. It takes one
+visibility per AXI4-Stream beat from the west, accumulates it into four
+resident w-layer grids, and sends retiring layers east on a valid-only
+stream. Software loads the kernel table and reads the slice's counters over
+APB. This page gives what is seen at the ports and registers, fully enough to
+verify the block from. The parameter ``LANES`` is 4.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 709 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - west stream valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - west stream ready
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - clk
+     - one visibility a beat
+   * - ``m_drain_valid``
+     - out
+     - 1
+     - clk
+     - east beat valid (no ready)
+   * - ``m_drain_last``
+     - out
+     - 1
+     - clk
+     - beat 255 of a layer
+   * - ``m_drain_layer``
+     - out
+     - 9
+     - clk
+     - layer number L of the beat
+   * - ``m_drain_data``
+     - out
+     - 256
+     - clk
+     - four grid words
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB4 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - pclk
+     - byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - pclk
+     - not used
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - transfer ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - transfer failed
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 1 in test, with the reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - chain outputs, tied low in the RTL
+
+Every data port is registered at the boundary. ``s_axis_tready`` is its
+register ANDed with the core domain's internal reset, and ``apb_pready``
+likewise in the ``pclk`` domain.
+
+West stream
+===========
+
+A beat is transferred on a rising ``clk`` edge where ``s_axis_tvalid`` and
+``s_axis_tready`` are both 1. Outside reset and the post-reset clear,
+``s_axis_tready`` falls only when the two-entry input buffer is full. The
+sorter therefore sees a stall of the slice only as back-pressure through that
+buffer.
+
+.. list-table:: Input beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - I, signed
+   * - 31:16
+     - Q, signed
+   * - 36:32
+     - u cell
+   * - 45:40
+     - u kernel phase
+   * - 52:48
+     - v cell
+   * - 61:56
+     - v kernel phase
+   * - 71:64
+     - w first layer (0 to 255)
+   * - 77:72
+     - w kernel phase
+   * - 80
+     - tile close
+
+Other bits are ignored.
+
+Gridding
+--------
+
+A gridded visibility adds to 8 x 8 cells in each of the four layers
+``w_first + k`` (k = 0 to 3). Cell (X, Y) of layer L with X = u + x and
+Y = v + y (x, y = 0 to 7) receives, separately for I and Q::
+
+   r(y,k)  = rhe(vtap(y) * wweight(k), 15), saturated to 0xFFFF     (unsigned Q1.15)
+   wv(y,k) = rhe(D * r(y,k), 15)                                    (18 bits signed, D = I or Q)
+   p(x,y,k)= rhe(wv(y,k) * utap(x), 10)                             (24 bits signed)
+   cell    = sat32(cell + p)
+
+``rhe(a, n)`` drops the low n bits of the exact product with rounding half to
+even. ``utap(x)`` is coefficient x of the u phase, ``vtap(y)`` coefficient y
+of the v phase, and ``wweight(k)`` coefficient k of the w phase. ``sat32``
+clamps to the signed 32-bit range.
+
+Kernel table
+------------
+
+256 words of 64 bits, coefficient i of a word in bits 16i+15:16i, unsigned
+Q1.15. Words 2p and 2p+1 hold taps 0 to 3 and 4 to 7 of kernel phase p (u
+and v share them). Word 128+p holds the four layer weights of w phase p.
+Words 192 to 255 are read and written like the others and are not used. The
+table is not cleared by any reset.
+
+Window, retire and drain
+------------------------
+
+The window has a base B (9 bits) or is empty. It is empty after the core
+reset and after every tile close. Resident layers are B to B+3.
+
+A beat is out of contract, and is dropped, when its u cell or v cell is
+above 24, or when the window is not empty and its w first is below B.
+A dropped beat is counted in BEATS_DROPPED and sets STATUS.DROPPED. It does
+not set or move the window, and it is no hazard predecessor. If it carries
+tile close, the resident layers drain (nothing if the window is empty) and
+the window becomes empty.
+
+For a beat in contract, in this order:
+
+1. If the window is empty, B becomes w first.
+2. If w first is above B, the layers B to min(w first, B+4) - 1 retire. They
+   drain, and B becomes w first.
+3. The visibility is gridded.
+4. If it carries tile close, layers B to B+3 drain and the window becomes
+   empty.
+
+For example, with B = 10 a beat in contract with w first 12 retires layers 10
+and 11, which drain in that order. B becomes 12, the resident layers are 12 to
+15, and the beat is gridded into them. A later beat with w first 11 is
+dropped. A beat with w first 20 would have retired all four layers 10 to 13.
+
+A drain sends each layer as 256 beats on consecutive ``clk`` cycles, beat a
+at address a (0 to 255), layers in ascending L. Beat a carries the grid words
+at address a of the layer's four banks, that is cells X = 4(a mod 8) to
+4(a mod 8)+3 of row Y = a div 8, cell X in bits 64(X mod 4)+63:64(X mod 4).
+A grid word is {Q[31:0], I[31:0]}. ``m_drain_layer`` carries L and
+``m_drain_last`` is 1 on beat 255. A drained layer reads as zero when it is
+next used. Layers that no visibility touched drain as zeros.
+
+Every drain beat is fixed by the sequence of accepted beats and the table
+alone, whatever the stalls, APB traffic or timing. The one thing that timing
+decides is which table state a visibility in flight at the start of load mode
+uses (see Table access).
+
+The first beat of a drain leaves at most 6 cycles after the drain's first
+bank read. One retiring layer holds the head for about 512 cycles and a tile
+close for about 1,280.
+
+Hazard stall
+------------
+
+Visibilities are issued row by row, four cycles a row, two cells a cycle,
+so a visibility takes 32 cycles. Only row 7 of visibility n can meet row 0
+of visibility n+1, when ``v(n+1) = v(n) + 7`` and
+``|u(n+1) - u(n)| <= 7``. The slice then holds visibility n+1 for::
+
+   S = max over X in both column ranges of 2*(o(n,X) - o(n+1,X)) + 2, at least 0
+
+where ``o(m,X)`` is 1 if ``X - u(m) >= 4`` and 0 otherwise, and u(m) is the
+u cell of visibility m. S is 0, 2 or 4. Cycles in which the head waits for a
+visibility anyway count against S. For v(n+1) = v(n) + 7 the formula gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - u(n+1) - u(n)
+     - S
+   * - 1 to 7
+     - 4
+   * - -3 to 0
+     - 2
+   * - -7 to -4
+     - 0
+
+For example, with S = 4, if the head has no visibility to issue for the first
+two cycles after visibility n ends, those two cycles count as CYC_IDLE and the
+head then holds n+1 for two more cycles, which count as STALL_HAZARD.
+
+Resets
+======
+
+Both resets are synchronized in their own domain, in assertion and release,
+so a reset takes effect at the second or third rising edge of its clock after
+the pin falls (the third when the pin falls close to the first edge). Just
+after that edge the domain's internal reset is asserted and its ready output
+falls. The registers behind the port take their reset values one or two edges
+later, so ``m_drain_valid`` may still carry one or two beats of a drain in
+progress. Release is delayed in the same way. In ``scan_mode`` the pins act
+directly.
+
+``rst_n`` alone. The core's registers are reset. A drain in progress stops
+with ``m_drain_valid`` low, and the beats not yet sent are lost. The input
+buffer empties and beats in the buffer are lost. The window becomes empty,
+load mode ends and the counters become zero. After release the slice writes
+zero to every grid bank (256 cycles) with ``s_axis_tready`` low, then raises
+``s_axis_tready``. The kernel table keeps its contents. On the APB side
+STATUS.CORE_RESET reads 1 from reset until the clear is done, and a transfer
+that needs the core ends with PSLVERR while it is seen.
+
+``presetn`` alone. The APB registers return to their reset values and
+``apb_pready`` is low. A core request in flight completes in the core (a
+table write may or may not be done), and its response is discarded. The core
+goes on gridding, and load mode is unchanged. After release the APB side waits
+for the core's acknowledge to fall before it sends a new request.
+
+Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``presetn`` low for
+8 ``pclk`` cycles. Each clock must run while its reset is low.
+
+For example, let ``rst_n`` fall between edges 0 and 1, away from edge 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - effect
+   * - 1
+     - the first synchronizer stage samples the low pin
+   * - 2
+     - a beat offered here can still be accepted (it is then lost), and
+       ``s_axis_tready`` falls just after this edge
+   * - 3
+     - no beat is accepted
+   * - 3 or 4
+     - the core registers take their reset values, and ``m_drain_valid`` is
+       low after this edge
+
+If ``rst_n`` rises between edges r and r+1, the internal reset is released
+just after edge r+2 (r+3 near an edge), and the post-reset clear follows with
+``s_axis_tready`` low. ``presetn`` works the same way on ``pclk`` edges, with
+``apb_pready`` in place of ``s_axis_tready``.
+
+A core transfer that is waiting when ``rst_n`` falls ends either normally, if
+the core answered before its reset took effect, or with PSLVERR 1. Both
+outcomes are correct.
+
+APB registers
+=============
+
+Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. Unmapped
+addresses read as 0 and ignore writes, with PSLVERR 0. Writes to read-only
+registers are ignored. Byte strobes apply to CTRL, TABLE_ADDR and the two
+TABLE_WDATA registers. A register marked *core* completes only after a
+request to the core and its acknowledge, with PREADY low meanwhile. Such a
+transfer ends with PSLVERR 1 and no effect while STATUS.CORE_RESET is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ID
+     - RO
+     - 0x57534704
+     - block identity, low byte LANES
+   * - 0x004
+     - CTRL
+     - RW, core
+     - 0
+     - bit 0 LOAD: 1 enters table load mode, 0 leaves it
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - bit 0 CORE_RESET (core in reset or post-reset clear), bit 1 LOAD_ACTIVE, bit 2 DROPPED (a beat was dropped since the last snapshot)
+   * - 0x00C
+     - SNAPSHOT
+     - WO, core
+     -
+     - any write copies the counters into the snapshot, and clears DROPPED
+   * - 0x010
+     - TABLE_ADDR
+     - RW
+     - 0
+     - table word address, bits 7:0
+   * - 0x014
+     - TABLE_WDATA_LO
+     - RW
+     - 0
+     - bits 31:0 of the word to write
+   * - 0x018
+     - TABLE_WDATA_HI
+     - RW
+     - 0
+     - bits 63:32 of the word to write
+   * - 0x01C
+     - TABLE_CMD
+     - WO, core
+     -
+     - bit 0 = 1 writes TABLE_WDATA to TABLE_ADDR, 0 reads TABLE_ADDR into TABLE_RDATA
+   * - 0x020
+     - TABLE_RDATA_LO
+     - RO
+     - 0
+     - bits 31:0 of the last word read
+   * - 0x024
+     - TABLE_RDATA_HI
+     - RO
+     - 0
+     - bits 63:32 of the last word read
+   * - 0x040
+     - VIS_GRIDDED
+     - RO, core
+     - 0
+     - gridded visibilities
+   * - 0x044
+     - CYC_ACTIVE
+     - RO, core
+     - 0
+     - cycles the head spends on gridded visibilities
+   * - 0x048
+     - CYC_IDLE
+     - RO, core
+     - 0
+     - cycles with no stall and no visibility to issue
+   * - 0x04C
+     - STALL_HAZARD
+     - RO, core
+     - 0
+     - hazard stall cycles
+   * - 0x050
+     - STALL_DRAIN
+     - RO, core
+     - 0
+     - drain stall cycles, the flush before it included
+   * - 0x054
+     - STALL_TABLE
+     - RO, core
+     - 0
+     - table access and load mode stall cycles
+   * - 0x058
+     - STALL_CLEAR
+     - RO, core
+     - 0
+     - post-reset clear cycles
+   * - 0x05C
+     - BEATS_DRAINED
+     - RO, core
+     - 0
+     - east beats sent
+   * - 0x060
+     - BEATS_DROPPED
+     - RO, core
+     - 0
+     - out-of-contract beats dropped
+
+STATUS has no reset value of its own. Its bits come from the core through a
+two-flop synchronizer in the ``pclk`` domain, so they follow the core two or
+three ``pclk`` edges late.
+
+Counters are 32 bits and wrap. Every ``clk`` cycle after the core reset ends
+adds one to exactly one of CYC_ACTIVE, CYC_IDLE and the four STALL counters,
+taking the first that applies in the order CLEAR, DRAIN, TABLE, HAZARD,
+ACTIVE, IDLE. A read of a counter returns its value at the last SNAPSHOT
+write (0 before the first). The sustained throughput figure is
+CYC_ACTIVE / VIS_GRIDDED.
+
+Examples of the classification:
+
+- A visibility issued without a stall adds 32 to CYC_ACTIVE, so the
+  throughput figure reads 32 for gridding without other cycles.
+- With the next visibility waiting, a hazard hold of S = 4 adds 4 to
+  STALL_HAZARD.
+- A table read while the slice grids adds 2 to STALL_TABLE. A cycle that the read
+  waits for an even phase counts as what the head does in it.
+- Each cycle in load mode adds to STALL_TABLE, unless a drain is running,
+  which counts as STALL_DRAIN first.
+- A window advance that retires one layer adds about 512 to STALL_DRAIN, the
+  flush before it included, and a tile close about 1,280.
+- The post-reset clear counts as STALL_CLEAR.
+- A cycle with no visibility to issue and no stall adds to CYC_IDLE.
+
+Table access
+------------
+
+A table read (TABLE_CMD bit 0 = 0) can happen at any time. The core stalls
+the head for two cycles, starting on an even phase, reads the word and
+acknowledges. The visibilities around it are unaffected.
+
+A core transfer holds ``apb_pready`` low while the request crosses to the
+core and the acknowledge crosses back, through synchronizers of two or three
+edges of the receiving clock each. In the core a table read waits at most one
+cycle for an even phase and then stalls the head for two. The number of wait
+states is not fixed, and a testbench must accept any number.
+
+A table write is accepted only in load mode. Outside it the transfer ends
+with PSLVERR 1 and the table is unchanged. A CTRL write with LOAD = 1 enters
+load mode. The head stops at its next even phase and stays stopped until a
+CTRL write with LOAD = 0, and the transfer ends once the head has stopped. A
+visibility whose five table words were not all read when load mode began
+reads all five again after it ends, so every visibility is gridded with
+coefficients from one table state. Drains, the post-reset clear and the
+input buffer go on in load mode.
+
+Which of the visibilities accepted before load mode began use the old table
+depends on how far each had got when the head stopped. Each uses one table
+state whole, and a visibility accepted after the CTRL write that entered load
+mode has completed uses the table as it stands when load mode ends.

@@ -1,0 +1,953 @@
+=======================
+wsg_slice specification
+=======================
+
+The slice grids radio visibilities with w-stacking. Each visibility comes in
+from the sorter on one AXI4-Stream beat at the west edge, is spread over an
+8 x 8 kernel footprint in each of the four w-layers that it touches, and is
+added into four resident 32 x 32 layer grids held in sixteen SRAM banks. When
+the w window moves on, or a tile closes, the retiring layers are read out east
+on a valid-only stream and cleared. The chip carries 32 slices, each a copy of
+the hard macro ``wsg_slice``, built in ASAP7 and closed at 709 ps (1.41 GHz)
+at SS, 0.63 V, 100 C with 5% OCV.
+
+The size of the design is set by ``LANES``, the number of layer lanes. We
+build 4 lanes, which accept one visibility per 32 cycles outside stalls and
+come to about 80,000 cells and 17 SRAM macros (``fakeram_256x64``). Two lanes
+are the accepted fallback at 64 cycles a visibility and about 52,000 cells.
+Everything below assumes 4.
+
+What the ports and registers show is specified in *wsg_slice interface*. This
+document explains how the slice produces that behaviour and derives its
+floorplan, clocking and budgets. Nothing has been synthesized yet, so the
+time, area and power figures below are estimates or budgets.
+
+Data formats
+============
+
+The beat, table word and drain beat layouts are given in *wsg_slice
+interface*, sections West stream, Kernel table and Window, retire and drain.
+Inside the slice we add the following.
+
+Layer numbers are 9 bits wide. A visibility with w first 255 touches layers
+255 to 258, and an 8-bit number would send layers 256 to 258 east as 0 to 2,
+where the tile combiner would add them into the wrong grids. Window
+comparisons and the drain order use all 9 bits.
+
+Layer L lives in resident slot L mod 4, and lane j owns slot j. Cell (X, Y) of
+a slot lies in bank X mod 4 of that slot, at address 8Y + X div 4. One address
+of a slot's four banks therefore holds four neighbouring cells of one row,
+which is one drain beat. A grid word is {Q[31:0], I[31:0]}.
+
+The arithmetic keeps one or two bits more than the values need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - how it is formed
+   * - tap or layer weight
+     - unsigned Q1.15
+     - read from the kernel table
+   * - row weight r(y,k)
+     - unsigned Q1.15
+     - vtap(y) x wweight(k) is Q2.30, rounded half to even and saturated at 0xFFFF
+   * - weighted visibility
+     - 18 bits signed
+     - I or Q times r(y,k), 15 bits dropped (17 bits would be enough)
+   * - lane product
+     - 24 bits signed
+     - weighted visibility times utap(x), 10 bits dropped (23 bits would be enough)
+   * - cell
+     - 32 bits signed, I and Q apart
+     - sum with the sign-extended lane product, saturated
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - what it does
+   * - ingress
+     - ``wsg_ingress``
+     - AXI4-Stream slave with a two-entry skid buffer, field unpacking and the contract checks
+   * - window
+     - ``wsg_window``
+     - keeps the window base and tile state, and decides which layers retire
+   * - hazard
+     - ``wsg_hazard``
+     - computes the next stall and registers it in one copy per consumer group
+   * - kernel evaluator
+     - ``wsg_kernel``
+     - five table reads per visibility, row weights, the broadcast registers
+   * - layer lane (four)
+     - ``wsg_lane``
+     - weighted visibility, lane products and the read-modify-write of its four banks
+   * - drain
+     - ``wsg_drain``
+     - reads and clears retiring layers, clears all banks after reset, drives the east stream
+   * - APB
+     - ``wsg_apb``
+     - APB4 slave and register file in the ``pclk`` domain
+   * - crossing
+     - ``wsg_cdc_handshake``, ``wsg_sync``
+     - four-phase request and acknowledge between ``pclk`` and ``clk``, two-flop synchronizers
+   * - counters
+     - ``wsg_counters``
+     - visibilities, active, idle and stall cycles by cause, drained and dropped beats
+   * - wrappers
+     - ``wsg_sram_256x64``, ``wsg_clock_gate``, ``wsg_reset_sync``
+     - the only modules that instantiate the SRAM macro, the ICG cell and the reset synchronizer flops
+
+Pipeline
+========
+
+Issue schedule
+--------------
+
+With 4 lanes a visibility touches all four slots, so all lanes work on each
+visibility, lane j on layer offset k = (j - w first) mod 4. A lane walks
+its slot's footprint row by row, four cycles a row and two cells a cycle, so a
+visibility takes 32 cycles.
+
+The two cells of a cycle sit in a bank pair. The first and third cycles of a
+row use banks 0 and 1, the second and fourth use banks 2 and 3. The first two
+cycles take the cells with X - u below 4, the last two the others. For u = 5
+the row covers X = 5 to 12 and is issued as the cell pairs (8, 5), (6, 7),
+(12, 9) and (10, 11), each written as (bank 0 or 2, bank 1 or 3). Each row
+starts on an even value of a free-running phase bit, whatever the alignment
+of u.
+
+Head and tail
+-------------
+
+The head is everything from the pop of the skid buffer up to the bank read:
+table read issue, row weights, the broadcast, weighted visibility and lane
+products. The tail is the read-modify-write behind the bank read. A stall
+freezes the head and the bank and table read enables. Four things do not take
+the stall:
+
+- the skid buffer's write side and its TREADY flop, so that a stall only holds
+  the pop, the buffer fills and TREADY falls,
+- the tail, so that writes in flight always complete,
+- the drain unit with its bank accesses and east registers,
+- the capture of SRAM read data.
+
+The read data of each SRAM is captured one cycle after its read, on a clock that
+the stall does not gate, into a holding register that the head or tail reads
+later. The macro's output is valid only in that cycle, because any access
+replaces it and the project's model of the macro drives X after an edge
+without ``ce_in``.
+
+Read-modify-write
+-----------------
+
+A bank read that the bank samples at edge t is written back at edge t+5. The
+five cycles are spent as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - stage
+     - register placed at the end
+   * - t to t+1
+     - SRAM read (218 ps) and the short wire from the bank pins
+     - holding register in the lane's channel
+   * - t+1 to t+2
+     - channel to the lane's datapath in the central band
+     - operand register
+   * - t+2 to t+3
+     - two saturating 32-bit adds per cell (I and Q)
+     - sum register
+   * - t+3 to t+4
+     - central band back to the channel
+     - write register beside the bank
+   * - t+4 to t+5
+     - write register to the bank pins
+     - the bank itself
+
+Each cell's lane product travels with its read through the tail, so the tail
+needs nothing from the head once the read has been issued.
+
+Five is odd on purpose. Banks 0 and 1 of a slot are read at even edges and
+written at odd ones, banks 2 and 3 the reverse, so no single-port bank
+sees a read and a write at the same edge. For example, bank 0 read at edges
+100 and 102 is written at 105 and 107, between reads at 104, 106 and 108.
+
+The phase rule holds only while the head pauses for even numbers of
+cycles. The stall register may therefore rise and fall only on an even phase,
+whatever the cause, so each stall starts on an even phase and lasts an even
+number of cycles. A table access waits at most one cycle for that.
+
+Hazard
+------
+
+A cell written back at edge t+5 can be read again from edge t+6 on. Under the
+schedule above only row 7 of visibility n can meet row 0 of visibility n+1 in
+the same slot, when v(n+1) = v(n) + 7 and the columns overlap. Row 7 of n is
+issued in cycles 28 to 31 of n. Row 0 of n+1 would follow in cycles 32 to 35,
+which is two cycles too early for a cell that takes the same position in both
+rows. A cell that n issues in the second half of its row and n+1 in the first
+half needs two cycles more, and one issued the other way round needs none.
+The hold S is therefore 0, 2 or 4 cycles, as the
+formula in *wsg_slice interface*, section Hazard stall, gives.
+
+The hazard unit computes S from the u and v cells of n and n+1 while n is
+still issuing, so the decision is ready before n+1 starts. Only the immediate
+predecessor matters, because a visibility takes 32 cycles. A dropped beat is
+no predecessor, since it writes nothing.
+
+Stall
+-----
+
+The next-stall logic in ``wsg_hazard`` combines the causes (hazard, drain with
+the flush before it, table access and load mode, post-reset clear) with the
+even-phase rule. Its result is registered once, in six copies with the same
+input: one per lane, one for the kernel evaluator and one for the skid
+buffer's pop. Synthesis must keep all six, and each is placed beside its
+loads. A copy drives the clock-gate enables of its head group and the read
+enables of the banks nearby. The drain unit does not take the stall. It only
+reads a status flag saying that the head has stopped.
+
+Broadcast
+---------
+
+The kernel evaluator in the west column produces, for each row, the
+visibility, its eight u taps and the row weights of the four layers. These
+fan out to all four lanes, across stripes that lie between the input and the
+drain. Each lane receives them through a separate copy of the broadcast
+registers, placed where the stripe's datapath begins. The long wire therefore
+ends at a register, and the fanout inside a stripe starts fresh in the next
+cycle.
+
+Kernel table and load mode
+==========================
+
+For each visibility the evaluator reads five table words: 2p and 2p+1 for the
+u phase, the same pair for the v phase, and 128+p for the w phase. Each of the
+five has a separate holding register, loaded only by that word's read, one
+cycle after it. A shared register would fail as follows. The evaluator reads
+tap word A in cycle 1, and a stall covers cycles 2 and 3 for an APB read of
+word B. A is captured at the end of cycle 2, B one cycle after its read, and
+the head resumes to find B where A belongs. A hazard stall can do the same
+without APB traffic. With evaluator reads in cycles 0 and 1 and a stall from
+cycle 2, the second word replaces the first before the head has used it.
+
+An APB table read becomes a core request through the handshake. The core
+raises a two-cycle stall at the next even phase, reads the word in the stall
+and captures it into a separate register, apart from the five above, then
+acknowledges. The visibilities around it are unaffected.
+
+Table writes are accepted only in load mode. A CTRL write with LOAD = 1 stops
+the head at its next even phase, and its APB transfer ends once the head has
+stopped. The head stays stopped until a CTRL write with LOAD = 0. A visibility
+whose five words were not all read when load mode began reads all five again
+after it ends. For example, if the evaluator has read the four tap words of
+visibility n+1 but not its weight word, n+1 starts its reads over, so no
+visibility mixes old and new coefficients. Drains, the post-reset clear and
+the input buffer go on in load mode.
+
+A table load costs four APB writes a word (TABLE_ADDR, the two TABLE_WDATA
+halves and TABLE_CMD). Three are plain two-cycle transfers and TABLE_CMD waits
+for the core, so we estimate about 110 ns a word. Reloading the 192 used words
+then keeps the head stopped for about 21 us, or 30,000 core cycles.
+
+The table's clock is gated, open only in cycles with a read or an APB access,
+to keep it within its 1 mW budget (see Power plan).
+
+Window and drain
+================
+
+The window rules are given in *wsg_slice interface*, section Window, retire
+and drain. In short, the first beat in contract after reset or a tile close
+sets the base B, a beat whose w first is above B retires the layers below it,
+and a beat with tile close drains all four after it is gridded.
+
+A drain starts by stopping the head and letting the tail flush, which takes
+at most five cycles. The drain unit then reads a retiring layer in 256
+consecutive cycles, one word from each of the slot's four banks a cycle, and
+clears it with 256 writes of zero. The clear of one layer overlaps the reads
+of the next, which lie in another slot, so the beats of successive layers
+follow each other without a gap. With n retiring layers the head waits
+(n + 1) x 256 cycles plus the flush, which gives 512 for one layer and 1,280
+for a tile close.
+
+For example, with B = 10 a beat with w first 12 retires layers 10 and 11. They
+leave as 512 beats, layer 10 first, while slots 2 and 3 are cleared to become
+layers 14 and 15. B becomes 12 and the beat is then gridded.
+
+The first beat path is a bank read, the holding register in the lane's channel
+and one more register in the east column. A beat is therefore on the port
+three cycles after the drain's first read, against the six cycles that the
+tile combiner allows.
+
+After the core reset the drain unit writes zero to all sixteen banks at once,
+256 cycles with TREADY low.
+
+Out-of-contract beats (u or v cell above 24, or w first below B while the
+window is set) are dropped, counted and flagged. A dropped beat neither sets
+nor moves the window and is no hazard predecessor. If it carries tile close,
+the resident layers drain, or none if the window is empty, and the window
+becomes empty so that the next tile starts clean.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 709 ps
+     - 5 ns
+     - datapath, SRAMs, counters, core side of the handshake
+   * - ``pclk``
+     - 10 ns
+     - 5 ns
+     - APB slave and register file, pclk side of the handshake
+
+The two clocks are asynchronous. Each crossing is a two-flop synchronizer on
+a request or acknowledge level, with the data held stable by the sender until
+the handshake completes. The core side copies a request's operation, address
+and data into ``clk`` registers when it takes the request, so a ``presetn``
+in the middle of a request cannot change a table write under way. Read data
+returns the same way, held in a core register until the pclk side has taken
+it.
+
+The counters cross as a snapshot. A SNAPSHOT write copies all counters at once
+in the core, and counter reads then fetch snapshot values through the
+handshake. The three status bits (CORE_RESET, LOAD_ACTIVE, DROPPED) come from
+core flops through one two-flop synchronizer in the ``pclk`` domain. The core
+updates a status flop no later than the acknowledge of the request that
+changes it, so a STATUS read after a completed CTRL or SNAPSHOT transfer shows
+its effect.
+
+All paths between the two domains, and from each reset pin to its
+synchronizer, are bounded to 709 ps, one ``clk`` period, with no hold check.
+The data held by the sender has then settled long before the synchronized
+request samples it.
+
+Resets
+======
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each
+goes through a ``wsg_reset_sync`` in its domain, two flops without a reset
+of their own, so both assertion and release are clocked. The second flop's
+output is the domain's internal reset. ASAP7's scan flops have no
+asynchronous reset, and a clocked assertion also keeps a wide reset net from
+reaching some flops an edge before others.
+
+In the ``pclk`` domain the internal reset goes straight to the synchronous
+reset of the APB logic, which is small. In the core it feeds the TREADY gate
+and one registered copy per group (ingress, kernel evaluator, hazard, each
+lane, drain, request logic, counters and the core side of the crossing). Each
+copy is placed with its group and resets the group's registers one edge
+later. Both steps are ordinary timed paths, and no single net has to reach
+the whole die in one cycle.
+
+Three rules follow from the synchronous reset:
+
+- ``s_axis_tready`` is the TREADY flop ANDed with the core's internal reset,
+  and ``apb_pready`` likewise in the ``pclk`` domain. The ready output falls
+  with the internal reset, and the registers behind it take their reset one
+  or two edges later, so no transfer completes while they are being reset.
+- Every functional clock gate that feeds resettable flops is forced open while
+  its domain is in reset. Without this, a core reset during a drain stall
+  would find the head's gates closed by the stall, which itself resets to 1
+  for the post-reset clear, and a visibility held in the head would survive
+  the reset and be added to the freshly cleared grids.
+- Only control state takes a reset (valid bits, counters, pointers, the
+  window, the stall copies). Datapath registers are written before they are
+  read and need none, which keeps each copy's fanout small.
+
+The core synchronizer is placed in the west column beside the ingress,
+because the TREADY gate takes its output directly (see Timing budgets).
+
+What each reset alone does at the ports is given in *wsg_slice interface*,
+section Resets. In summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - skid buffer, head, tail, window, load mode, counters
+     - reset, beats in the buffer lost
+     - unchanged, gridding goes on
+   * - drain in progress
+     - stops, its remaining beats lost
+     - goes on
+   * - grid banks
+     - cleared in 256 cycles after release, TREADY low meanwhile
+     - unchanged
+   * - kernel table
+     - kept
+     - kept
+   * - APB registers
+     - kept, core transfers end with PSLVERR while CORE_RESET is seen
+     - reset, ``apb_pready`` low
+   * - core request in flight
+     - ends with PSLVERR, or normally if the core had answered
+     - completes in the core, its response discarded
+
+Inside, the handshake recovers as follows:
+
+- ``rst_n`` alone resets the core side of the handshake. The pclk side sees
+  CORE_RESET through its synchronizer and ends a waiting request with PSLVERR,
+  dropping its request. CORE_RESET stays set through the 256-cycle clear, long
+  enough for ``pclk`` to see it. After its reset the core side takes no
+  request until it has seen the request level low once, and during the clear
+  it answers each request at once with an error.
+- ``presetn`` alone resets the pclk side and drops the request level. A request
+  that the core has already taken completes in the core from its copy of
+  the fields, and the core drops its acknowledge once it sees the request low.
+  After release the pclk side sends no request until it has seen the
+  acknowledge low.
+- Both together reset both sides, and the core runs its clear as after
+  ``rst_n`` alone.
+
+The minimum lengths follow from the edges that a reset needs. The internal
+reset is asserted after the second edge, or the third if the first stage goes
+metastable. In the core one more edge loads the group copies and another
+resets all registers behind the opened clock gates, five edges in all. The
+``pclk`` domain needs four. The interface requires 16 ``clk`` cycles for
+``rst_n`` and 8 ``pclk`` cycles for ``presetn``, about three and two times
+that, and both clocks must run while their reset is low.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - what is timed
+   * - ``func``
+     - 0
+     - 0
+     - functional paths at 709 ps and 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 200 MHz on both clocks
+
+The design has full scan in 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``.
+No chain mixes ``clk`` and ``pclk`` flops. The pclk domain gets a chain of
+its own and the core domain the other fifteen, each domain cut into chains of
+equal length by place, and the stitched chain list records which is which. The reset
+synchronizer flops stay out of the chains, and in ``scan_mode`` the
+synchronizers are bypassed so that the pins reset the domains directly. The
+data synchronizers are scanned, but no chain ends on a synchronizer's first
+stage. Clock gates are ``wsg_clock_gate`` wrappers around an ICG cell whose
+test enable is ``scan_en``, so all gates are open during shift. The scan ports
+stand in the RTL with ``scan_out`` tied low until the flow stitches the chains
+after placement.
+
+ASAP7's scan flop has only an inverting output, so a chain may invert between
+its input and output.
+
+Floorplan
+=========
+
+The slice is one flat level. Its 80,000 cells fit one sign-off run, and a
+hierarchy would add budgets without a gain.
+
+The sketch shows the first-estimate outline, not to scale. The hatched strips
+beside lane 3's banks carry placement blockages (see Channels and taps).
+
+::
+
+   y (um)
+     157 +---------+---------------+---------------+---------------+---------------+-----+
+         | APB     | bank ch  bank | bank ch  bank | bank ch  bank | bank ch  bank |/////|
+     115 |         +---------------+---------------+---------------+---------------+     |
+         | ingress |     lane 0          lane 1          lane 2          lane 3    |drain|
+         | kernel  |                  central band, lane datapaths                 | regs|
+         | hazard  |                                                               |     |
+      42 +----+    +---------------+---------------+---------------+---------------+     |
+         |tab | ch | bank ch  bank | bank ch  bank | bank ch  bank | bank ch  bank |/////|
+       0 +----+----+---------------+---------------+---------------+---------------+-----+
+         0         33                                                             226   236   x (um)
+
+Outline
+-------
+
+The core is a 3:2 rectangle with the long side east-west, and the die adds a
+margin of four rows (1.08 um) on each side for the pins. Utilization counts
+standard cells, taps and macros over the core, as sign-off does. The SRAMs
+take 17 x 16.72 x 42 = 17 x 702.24 = 11,938 um².
+
+At RTL freeze the core becomes (placed cell area + 11,938 um²) / 0.62 at 3:2,
+and the outline is frozen from that. With the first estimate of 11,000 um² of
+cells:
+
+- core area = (11,000 + 11,938) / 0.62 = 36,997 um²,
+- width = sqrt(1.5 x 36,997) = 235.6 um,
+- height = 235.6 / 1.5 = 157.0 um,
+- snapped to whole sites and rows, 4,362 x 0.054 = 235.55 um by
+  582 x 0.27 = 157.14 um, which we round to 236 x 157 um in the text,
+- utilization = 22,938 / (235.55 x 157.14) = 62.0%.
+
+The standard cells then fill 11,000 / (37,014 - 11,938) = 44% of the area left
+between the macros.
+
+Width and height
+----------------
+
+A lane stripe holds two banks of 16.72 um and the 14 um channel between them,
+16.72 + 14 + 16.72 = 47.44 um, which we budget as 47.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - width (um)
+     - contents
+   * - west column
+     - 33
+     - kernel table (16.72) and its channel, ingress, evaluator, hazard, window, counters, APB and crossings
+   * - four lane stripes
+     - 4 x 47.5 = 190
+     - two banks and a channel in each row, the lane datapath in the central band
+   * - gaps between stripes
+     - 3 x 1 = 3
+     - banks of neighbouring stripes back to back
+   * - east column
+     - 9
+     - drain output registers
+   * - total
+     - 235
+     - within the 236 um of the first-estimate outline
+
+The floorplan places the stripes from the east. With a 14.04 um channel a
+stripe is 47.48 um wide, and with the 1 um gap the stripes repeat every
+48.49 um on the site grid. Lane 3 ends 9.72 um (180 sites) from the core's
+east edge, and the west column takes what is left, 235.55 - 9.72 - (3 x
+48.49 + 47.48) = 32.9 um at the first estimate. The floorplan script stops if
+the west column cannot hold the table and its channel, which is the check
+against the outline frozen at RTL freeze. If the frozen outline is narrower,
+the channels or the table's place are adjusted.
+
+In height, a bank row of 42 um stands flush with the north edge and another
+with the south edge, which leaves a central band of 157 - 2 x 42 = 73 um. Each
+lane's datapath sits in its 47.48 x 73 um share of the band, and its capture
+and write registers sit in its channel beside the bank pins.
+
+Channels and taps
+-----------------
+
+Rows narrower than 14 um beside a macro get no tap cells, so each channel is
+at least 14 um wide (260 sites of 0.054 um, 14.04 um). The table's channel is
+32.9 - 16.72 = 16.2 um. Two kinds of strip are too narrow for taps and carry
+hard placement blockages:
+
+- the 1 um gaps between neighbouring stripes, in both bank rows,
+- the 9.72 um east column beside lane 3's banks.
+
+The east column is therefore used only within the central band's height, from
+y = 42 to 115 um. The drain's pins and output registers stay there, and so do
+the input buffers of the scan pins above it.
+
+Macros
+------
+
+Pins of ``fakeram_256x64`` are all on its left edge on M4, so the banks of a
+stripe are mirrored to face their channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - place
+     - orientation
+   * - bank west of a lane channel
+     - 8
+     - x = x0 + 48.49 j, flush with the north or south edge
+     - MY, pins facing east
+   * - bank east of a lane channel
+     - 8
+     - x = x0 + 30.76 + 48.49 j, flush with the north or south edge
+     - R0, pins facing west
+   * - kernel table
+     - 1
+     - x = 0, flush with the south edge
+     - MY, pins facing east
+
+Here j is the lane and x0 the west edge of lane 0's stripe, 32.9 um at the
+first estimate. Banks 0 and 1 of a slot are in the north row and banks 2 and 3
+in the south row, so the two banks that share a phase also share one end of
+the channel.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - place in the first-estimate outline
+     - pins
+   * - ``s_axis_*``
+     - west, M4
+     - from 2 um above the kernel table to 2 um below the north edge
+     - 130
+   * - ``m_drain_*``
+     - east, M4
+     - the central band, 1 um inside the bank rows
+     - 267
+   * - ``clk``, ``rst_n``
+     - north, M5
+     - over lane 1's channel mouth, the one nearest the middle, 3 um inside its sides
+     - 2
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - north, M5
+     - over the west column, from 2 um to 1 um short of lane 0
+     - 90
+   * - ``scan_*``
+     - north, M5
+     - over the east column
+     - 34
+   * - ``VDD``, ``VSS``
+     - M9, over the block
+     - along the M9 straps
+     -
+
+Each data port is registered directly at the boundary, behind the input or
+output buffer that the flow places at the pin. The clock pin stands over a
+channel mouth because the die centre (x = 118 um) falls on a north-row bank of
+lane 1, where the clock's first buffer would land 42 um inside, past the
+macro.
+
+Clock plan
+==========
+
+``clk`` enters at lane 1's channel mouth. We build its tree over M5 wire
+estimates with strong buffers, and expect about 300 ps of insertion delay.
+The SRAM clock pins are disconnected before the tree is built and hung on the
+register tree afterwards, 15 to 25 ps ahead of the registers that drive their
+inputs. This buys hold margin at the SRAM inputs (see Timing budgets). Skew
+over all ``clk`` sinks, SRAM clock pins included, stays within 60 ps, so the
+registers themselves may spread by no more than about 35 ps.
+
+Each head group has a ``wsg_clock_gate``, enabled by the group's stall
+copy and forced open in reset. The kernel table's clock has a separate gate,
+opened only for a read or an APB access. ``pclk`` gets a small tree in the
+west column.
+
+Power plan
+==========
+
+The grid has M1 and M2 rails, M5 and M6 straps, via stacks through M7, and an
+M8 and M9 mesh with the block's supply pins on M9. The M5 straps cross the
+SRAMs to reach their M4 supply pins. Signals stay on M1 to M7.
+
+The SRAM's Liberty charges 1.345 pJ on each clock edge, rising and falling,
+whether or not the bank is enabled, plus 0.129 mW of leakage. A bank whose
+clock runs at 1.41 GHz therefore draws 2 x 1.345 pJ x 1.41 GHz + 0.13 mW =
+3.9 mW, about 6.2 mA at 0.63 V. The grid banks are clocked in each cycle
+while gridding, and sign-off takes the Liberty figure. The 3 mW that the
+targets assume for a bank is therefore too low, and the straps over each bank
+are sized for at least 4 mW (6.35 mA). The kernel table is clocked only for its five reads per visibility,
+5/32 x 3.79 mW + 0.13 mW = 0.72 mW, within its 1 mW budget. The sixteen banks
+and the table come to about 63.5 mW. All of these rest on the macro's
+typical-only view and are estimates. The logic's share comes from the
+workload run once a netlist exists.
+
+Static drop stays within 3% of 0.63 V at SS, 18.9 mV on each rail. We split it
+as a budget for the grid's design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - share
+   * - M9 pins and the M8 and M9 mesh
+     - 6 mV
+   * - via stacks and straps down to M5
+     - 6 mV
+   * - M1 and M2 rails, or a bank's M4 pins
+     - 6.9 mV
+
+For a bank, the straps and vias between the mesh and its M4 pins must then
+stay near 6 mV / 6.35 mA, about 1 ohm on each rail.
+
+Timing budgets
+==============
+
+Common terms
+------------
+
+The targets give the period, the uncertainty and the derates. The cell
+figures are read from the kit's Liberty at SS for the RVT scan flop
+(SDFHx1) and are estimates of what a placed design will see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+     - note
+   * - period
+     - 709 ps
+     -
+   * - setup uncertainty
+     - 21 ps
+     -
+   * - clock derate on unshared tree branches
+     - 10 ps
+     - 5% early and late on about 100 ps each side (estimate)
+   * - register setup
+     - 40 ps
+     - SDFHx1 D pin
+   * - clock to output
+     - 105 ps
+     - SDFHx1 with a 40 ps clock slew into 3 fF
+   * - late derate on data paths
+     - 5%
+     - 10% on the SRAM, which has only a typical view
+
+A register-to-register stage therefore leaves (709 - 21 - 10 - 40) / 1.05 -
+105 = 500 ps for logic and wire at nominal delay. For the use column below we
+assume about 1 ps per um of buffered M4 or M5 wire and about 40 ps a gate
+level in RVT at SS. LVT, which the targets do not restrict, is about a quarter
+faster.
+
+Stage budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fixed parts
+     - left (ps)
+     - use, estimate (ps)
+   * - read capture, bank to holding register
+     - SRAM 218 x 1.1 = 240, SRAM clock at least 15 early
+     - (709 - 21 - 10 - 40 + 15 - 240) / 1.05 = 393
+     - 60, under 20 um in the channel
+   * - channel to lane datapath
+     - reference stage
+     - 500
+     - 120, up to 80 um
+   * - saturating add
+     - reference stage
+     - 500
+     - 360, nine gate levels in RVT
+   * - lane datapath back to the write register
+     - reference stage
+     - 500
+     - 100, up to 80 um
+   * - write register to bank pins
+     - SRAM setup 50 x 1.1 = 55, SRAM clock up to 25 early
+     - (709 - 21 - 10 - 55 - 25) / 1.05 - 105 = 465
+     - 140, address and data select and 20 um
+   * - next stall to the six copies
+     - reference stage
+     - 500
+     - 360, four gate levels and up to 200 um
+   * - stall copy to clock-gate enables
+     - ICG enable setup 70, gate clock about 40 early
+     - (709 - 21 - 10 - 70 - 40) / 1.05 - 105 = 436
+     - 180, two buffer levels and 100 um
+   * - stall copy to bank read enables
+     - as the write register stage
+     - 465
+     - 220, as above with the enable gate
+   * - broadcast, evaluator to a lane's copy
+     - reference stage
+     - 500
+     - 200, up to 200 um to lane 3
+   * - core internal reset to the group copies
+     - reference stage
+     - 500
+     - 240, up to 200 um and a few loads
+   * - group copy to the group's reset registers
+     - reference stage
+     - 500
+     - 290, up to 100 um, a fanout tree and the reset gate
+
+Each stage of the read-modify-write has well over 100 ps in hand, so the
+five-cycle loop is set by the phase rule, not by timing. The stall reaches
+all clock-gate enables and bank read enables one cycle after the stall
+register, from a copy placed within its group. The reset uses the same
+pattern, a registered copy per group, so its distribution also stays well
+inside a cycle.
+
+SRAM hold at FF
+---------------
+
+The SRAM needs 50 ps of hold at all corners, taken with the 10% typical-only
+derate as 55 ps. The flop that drives an SRAM input sees the 5 fF pin and a
+short wire. At FF its clock-to-output is about 55 ps in RVT and 45 ps in LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - RVT (ps)
+     - LVT (ps)
+   * - earliest data at the pin, clock to output and wire, 5% early derate
+     - 54
+     - 45
+   * - SRAM hold with derate, plus 8 ps uncertainty
+     - 63
+     - 63
+   * - clock derate on unshared branches
+     - 5
+     - 5
+   * - margin with the SRAM clocked with its registers
+     - -14
+     - -23
+   * - margin with the SRAM clock 15 to 25 ps early
+     - +1 to +11
+     - -8 to +2
+
+Hanging the SRAM clock pins 15 to 25 ps early therefore closes most of the
+hold at the SRAM inputs, and the flow adds a hold buffer or two where the
+driver is fast. The same 15 to 25 ps come out of the write stage's setup
+budget above, which has room for them, and are added to the read-capture
+stage. They also come out of the 60 ps skew budget, which is why the
+registers may spread by only about 35 ps.
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the port registers. The
+clock derate between that reference and a register is taken as 30 ps, 5% early
+and late on a tree of about 300 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - left inside (ps)
+     - use, estimate (ps)
+   * - ``s_axis_tvalid``, ``s_axis_tdata`` in
+     - 320 ps
+     - (709 - 320 - 21 - 30 - 40) / 1.05 = 284
+     - 60, input buffer and under 10 um
+   * - ``s_axis_tready`` out
+     - 320 ps
+     - (709 - 320 - 21 - 30) / 1.05 - 105 = 217
+     - 90, reset gate, output buffer and under 10 um
+   * - ``m_drain_*`` out
+     - 355 ps
+     - (709 - 355 - 21 - 30) / 1.05 - 105 = 184
+     - 50, output buffer and under 10 um
+   * - ``apb_*`` in
+     - 4 ns
+     - 5,628
+     - small
+   * - ``apb_*`` out
+     - 4 ns
+     - 5,561
+     - small
+
+The TREADY row is why the core reset synchronizer sits in the west column. If
+it stood beside the ``rst_n`` pin, about 180 um away, the wire to the gate,
+the gate and the output buffer would need about 260 ps against the 217 ps
+available.
+
+The minimum delays are 0 on all ports, so an input path must take at least
+the hold uncertainty plus the time by which its register's clock follows the
+mean, about 40 ps in all. The flow adds delay where the input buffer falls
+short.
+
+Drivers and loads
+-----------------
+
+The constraints model each neighbour as ASAP7 logic close to the pin:
+
+- each input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``, a medium
+  drive that is typical of a neighbour's output stage and within sign-off's
+  limit of drive 8,
+- each output drives 3 fF, the input of a BUFx4 (0.5 fF) and 12 um of M4 or
+  M5 at about 0.18 fF per um,
+- the drain outputs drive 6 fF, the same input and 30 um of wire, because the
+  tile combiner sits farther east and its first repeater is farther out.
+
+The chip must therefore place the neighbour's first cell, or a repeater,
+within about 12 um of each output pin, and within about 30 um of each drain
+output.
+
+Verification and sign-off
+=========================
+
+The testbench is written from *wsg_slice interface* by someone other than the
+RTL's author. It drives the ports, checks each drain beat, APB response and
+counter against a reference model that grids the accepted beats with the
+interface's arithmetic, and carries assertions on a few internal rules. It
+runs on the project's model of the SRAM macro, which replaces a word on a
+write. The kit's model ORs the new word into the old one, so clears would not
+clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=basic``
+     - single visibilities at known cells and phases, rounding ties, saturation of row weights and cells
+   * - ``test=hazard``
+     - all u offsets for v + 7 and near it, against the hold S, with an assertion that no bank is read and written at one edge
+   * - ``test=tables``
+     - APB table reads during traffic at every phase offset, and hazard stalls over the evaluator's reads
+   * - ``test=load``
+     - table reloads during traffic, each visibility checked against one table state, writes outside load mode
+   * - ``test=stalls``
+     - beats offered without a gap through hazard, drain, table and post-reset stalls, each accepted beat gridded
+   * - ``test=drain``
+     - beat order, 256 beats a layer, ``m_drain_last``, layer tags for w first 252 to 255, table access during a drain, first-beat latency by assertion
+   * - ``test=window``
+     - out-of-contract beats, dropped beats with tile close, dropped beats between a hazard pair
+   * - ``test=resets``
+     - each reset alone and both, in mid-traffic, at minimum length, from a random start state, in each cycle of a crossing, and an access in the first cycle after each reset
+   * - ``test=registers``
+     - register map, strobes, unmapped addresses, PSLVERR cases, counter classification
+   * - ``test=workload``
+     - sustained traffic, the throughput figure and the activity for power
+
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/wsg_slice.toml``, which includes the locked
+``signoff/wsg_slice.limits.toml``. The workload run prints
+``FIGURE vis_interval_cycles X``, the cycles per gridded visibility outside
+stall and idle cycles, held to at most 32. Short scripts of the project check
+the rest:
+
+- utilization, keep-outs, pin sides, macro orientation, channel widths, chains
+  and routing layers of the placed design,
+- the SLVT share, at most 32% of cells,
+- clock skew over all ``clk`` sinks,
+- a scan shift simulation through all chains,
+- a short four-state simulation in which no control output is unknown after
+  reset.
+
+CI runs the lock, design and bench checks of sign-off on each landing, the
+flow at full size through detailed routing, an equivalence check of that
+flow's last netlist against the RTL, and the early check on the placed
+design. ``make signoff`` rebuilds the slice from a clean checkout to GDS and
+runs the whole command and the scripts above. Until one such run passes, each
+miss stands in ``signoff/pending`` with its figure.
+
+Beyond sign-off we report two results. The first is the setup slack at SS and
+the arrival spread at SS and FF over the stall and broadcast endpoints. The
+stall endpoints are the clock-gate enables and SRAM enables driven from the
+six stall copies, and the broadcast endpoints are the inputs of the four
+lanes' broadcast registers. The second is the sustained run's throughput,
+CYC_ACTIVE / VIS_GRIDDED, with the stall cycles by cause from the slice's
+counters.
