@@ -1,0 +1,139 @@
+// Drain unit for the post-reset clear of every bank and the read-and-clear of retiring layers.
+// A drain waits five cycles for the tail to flush, then sweeps the 256 addresses once per
+// layer and once more, reading layer k and clearing layer k-1 in the same sweep, so each
+// layer leaves as 256 back-to-back beats in ascending order. The unit runs on the free
+// clock and never takes the stall. A beat goes east three cycles after its bank read.
+
+module wsg_drain #(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             start,
+  input  logic [7:0]       start_base,
+  input  logic [2:0]       start_count,
+  output logic             drain_busy,
+  output logic             core_busy_q,
+
+  output logic [LANES-1:0] lane_read_q,
+  output logic [LANES-1:0] lane_clear_q,
+  output logic [7:0]       bank_addr_q,
+
+  input  logic [255:0]     beat_data,
+  output logic             m_drain_valid,
+  output logic             m_drain_last,
+  output logic [8:0]       m_drain_layer,
+  output logic [255:0]     m_drain_data
+);
+
+  logic       run_q;
+  logic       all_q;
+  logic [2:0] flush_q;
+  logic [2:0] sweep_q;
+  logic [7:0] addr_q;
+  logic [7:0] base_q;
+  logic [2:0] count_q;
+
+  logic       sweeping;
+  logic       read_now;
+  logic       clear_now;
+  logic       final_step;
+  logic [1:0] read_slot;
+  logic [1:0] clear_slot;
+
+  // beat information beside the read, then the capture, then the east register
+  logic [2:0] beat_valid_q;
+  logic [2:0] beat_last_q;
+  logic [8:0] beat_layer_q [3];
+
+  assign sweeping = run_q && (flush_q == 3'd0);
+  assign read_now = sweeping && (sweep_q < count_q);
+  assign clear_now = sweeping && (sweep_q != 3'd0);
+  assign final_step = sweeping && (sweep_q == count_q) && (addr_q == 8'hff);
+  assign read_slot = base_q[1:0] + sweep_q[1:0];
+  assign clear_slot = read_slot - 2'd1;
+
+  // After reset the unit runs one clearing sweep over all banks.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= 1'b1;
+      all_q <= 1'b1;
+      flush_q <= 3'd0;
+      sweep_q <= 3'd1;
+      count_q <= 3'd1;
+      addr_q <= 8'd0;
+      core_busy_q <= 1'b1;
+    end else begin
+      if (start) begin
+        run_q <= 1'b1;
+        all_q <= 1'b0;
+        flush_q <= 3'd4;
+        sweep_q <= 3'd0;
+        count_q <= start_count;
+        addr_q <= 8'd0;
+      end else if (sweeping) begin
+        addr_q <= addr_q + 8'd1;
+        if (addr_q == 8'hff) begin
+          sweep_q <= sweep_q + 3'd1;
+        end
+        if (final_step) begin
+          run_q <= 1'b0;
+        end
+      end else if (run_q) begin
+        flush_q <= flush_q - 3'd1;
+      end
+
+      if (final_step && all_q) begin
+        core_busy_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      base_q <= start_base;
+    end
+  end
+
+  assign drain_busy = run_q && !all_q;
+
+  // bank commands for the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_read_q <= '0;
+      lane_clear_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_read_q[lane] <= read_now && (read_slot == 2'(lane));
+        lane_clear_q[lane] <= clear_now && (all_q || (clear_slot == 2'(lane)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_addr_q <= addr_q;
+  end
+
+  // east stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 3'b000;
+      m_drain_valid <= 1'b0;
+    end else begin
+      beat_valid_q <= {beat_valid_q[1:0], read_now};
+      m_drain_valid <= beat_valid_q[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_last_q <= {beat_last_q[1:0], (addr_q == 8'hff)};
+    beat_layer_q[0] <= {1'b0, base_q} + {6'd0, sweep_q};
+    beat_layer_q[1] <= beat_layer_q[0];
+    beat_layer_q[2] <= beat_layer_q[1];
+    m_drain_last <= beat_last_q[2] && beat_valid_q[2];
+    m_drain_layer <= beat_valid_q[2] ? beat_layer_q[2] : 9'd0;
+    m_drain_data <= beat_data;
+  end
+
+endmodule
