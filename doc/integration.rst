@@ -165,9 +165,8 @@ The slice has full scan in 16 chains from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, shifted at 200 MHz with ``scan_mode`` and ``scan_en``
 both 1. One chain holds the ``pclk`` flops and the other fifteen the ``clk``
 flops, so each chain shifts on one clock. ``scan_en`` is also the test enable
-of the slice's clock gates. In ``scan_mode`` the reset synchronizers are
-bypassed and the reset pins act directly, so ``rst_n`` and ``presetn`` must be
-held high during shift. ``scan_mode`` and ``scan_en`` must be 0 in functional
+of the slice's clock gates. In ``scan_mode`` both internal resets are held
+inactive, so the reset pins have no effect during test. ``scan_mode`` and ``scan_en`` must be 0 in functional
 operation. The scan flops have only an inverting output, so a chain may invert
 from input to output. The chain lengths and order come from the stitched
 netlist.

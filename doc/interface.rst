@@ -119,7 +119,7 @@ Ports
      - in
      - 1
      -
-     - 1 in test, with the reset synchronizers bypassed
+     - 1 in test, with the internal resets held inactive
    * - ``scan_en``
      - in
      - 1
@@ -284,8 +284,8 @@ the pin falls (the third when the pin falls close to the first edge). Just
 after that edge the domain's internal reset is asserted and its ready output
 falls. The registers behind the port take their reset values one or two edges
 later, so ``m_drain_valid`` may still carry one or two beats of a drain in
-progress. Release is delayed in the same way. In ``scan_mode`` the pins act
-directly.
+progress. Release is delayed in the same way. In ``scan_mode`` both internal
+resets are held inactive, whatever the pins do.
 
 ``rst_n`` alone. The core's registers are reset. A drain in progress stops
 with ``m_drain_valid`` low, and the beats not yet sent are lost. The input

@@ -446,10 +446,9 @@ The design has full scan in 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``.
 No chain mixes ``clk`` and ``pclk`` flops. The pclk domain gets a chain of
 its own and the core domain the other fifteen, each domain cut into chains of
 equal length by place, and the stitched chain list records which is which. The reset
-synchronizer flops stay out of the chains, and in ``scan_mode`` the
-synchronizers are bypassed so that the pins reset the domains directly. The
-data synchronizers are scanned, but no chain ends on a synchronizer's first
-stage. Clock gates are ``wsg_clock_gate`` wrappers around an ICG cell whose
+synchronizer flops stay out of the chains, and in ``scan_mode`` the internal
+resets are held inactive, so shift and capture never depend on the reset
+pins. The data synchronizer flops stay out of the chains as well. Clock gates are ``wsg_clock_gate`` wrappers around an ICG cell whose
 test enable is ``scan_en``, so all gates are open during shift. The scan ports
 stand in the RTL with ``scan_out`` tied low until the flow stitches the chains
 after placement.
@@ -460,25 +459,29 @@ its input and output.
 Floorplan
 =========
 
-The slice is one flat level. Its 80,000 cells fit one sign-off run, and a
-hierarchy would add budgets without a gain.
+The slice is one flat level. Its cells fit one sign-off run, and a hierarchy
+would add budgets without a gain.
 
-The sketch shows the first-estimate outline, not to scale. The hatched strips
-beside lane 3's banks carry placement blockages (see Channels and taps).
+The sketch shows the frozen outline, not to scale. The gaps in the band's
+edges are the channel mouths, and the lines under lane 0's mouth mark where
+the evaluator's share of the band ends.
 
 ::
 
    y (um)
-     157 +---------+---------------+---------------+---------------+---------------+-----+
-         | APB     | bank ch  bank | bank ch  bank | bank ch  bank | bank ch  bank |/////|
-     115 |         +---------------+---------------+---------------+---------------+     |
-         | ingress |     lane 0          lane 1          lane 2          lane 3    |drain|
-         | kernel  |                  central band, lane datapaths                 | regs|
-         | hazard  |                                                               |     |
-      42 +----+    +---------------+---------------+---------------+---------------+     |
-         |tab | ch | bank ch  bank | bank ch  bank | bank ch  bank | bank ch  bank |/////|
-       0 +----+----+---------------+---------------+---------------+---------------+-----+
-         0         33                                                             226   236   x (um)
+     148 +--------+-------------------+-------------------+-------------------+-------------------+-----+
+         | APB,   | bank   ch   bank  | bank   ch   bank  | bank   ch   bank  | bank   ch   bank  |     |
+         | CDC    |                   |                   |                   |                   |     |
+     106 +--------+-------+    +------+------+    +-------+------+    +-------+------+    +-------+     |
+         | kernel |       |    |                                                                  |drain|
+         | table  | eval- |    |  lane 0           lane 1             lane 2             lane 3   | regs|
+      64 +--------+ uator |    |                                                                  |     |
+         |   evaluator    |    |          central band, lane datapaths                            |     |
+      42 +--------+-------+    +------+------+    +-------+------+    +-------+------+    +-------+     |
+         | ingress|                   |                   |                   |                   |     |
+         |counters| bank   ch   bank  | bank   ch   bank  | bank   ch   bank  | bank   ch   bank  |     |
+       0 +--------+-------------------+-------------------+-------------------+-------------------+-----+
+         0        18                                                                            213   222   x (um)
 
 Outline
 -------
@@ -489,24 +492,32 @@ standard cells, taps and macros over the core, as sign-off does. The SRAMs
 take 17 x 16.72 x 42 = 17 x 702.24 = 11,938 um².
 
 At RTL freeze the core becomes (placed cell area + 11,938 um²) / 0.62 at 3:2,
-and the outline is frozen from that. With the first estimate of 11,000 um² of
-cells:
+and the outline is frozen from that. The routed layout at the first-estimate
+outline of 235.55 x 157.14 um held 8,305 um² of standard cells and 145 um² of
+taps, 8,450 um² in all, against the estimate of 11,000 um². Then
 
-- core area = (11,000 + 11,938) / 0.62 = 36,997 um²,
-- width = sqrt(1.5 x 36,997) = 235.6 um,
-- height = 235.6 / 1.5 = 157.0 um,
-- snapped to whole sites and rows, 4,362 x 0.054 = 235.55 um by
-  582 x 0.27 = 157.14 um, which we round to 236 x 157 um in the text,
-- utilization = 22,938 / (235.55 x 157.14) = 62.0%.
+- core area = (8,450 + 11,938) / 0.62 = 32,884 um²,
+- width = sqrt(1.5 x 32,884) = 222.1 um, snapped to 4,113 sites of
+  0.054 um = 222.10 um,
+- height = 222.1 / 1.5 = 148.1 um, snapped to 548 rows of 0.27 um =
+  147.96 um,
+- utilization = 20,388 / (222.10 x 147.96) = 62.0%,
 
-The standard cells then fill 11,000 / (37,014 - 11,938) = 44% of the area left
-between the macros.
+and the die is 224.26 x 150.12 um. The standard cells fill 8,450 / (32,862 -
+11,938) = 40% of the area left between the macros. The smaller core holds
+fewer taps (4,546 of 0.029 um², against 4,963), so a layout at the frozen
+outline measures a little under 62% for the same cells.
 
 Width and height
 ----------------
 
-A lane stripe holds two banks of 16.72 um and the 14 um channel between them,
-16.72 + 14 + 16.72 = 47.44 um, which we budget as 47.5 um.
+A lane stripe holds two banks of 16.72 um and the channel between them. The
+west bank's pin edge is rounded up to the site grid (16.74 um), and the
+channel holds 14.04 um of rows between two row halos of 0.216 um, so a stripe
+is 16.74 + 14.47 + 16.72 = 47.93 um. With a gap of about 1 um the stripes
+repeat every 48.98 um (907 sites). The floorplan places them from the east,
+9.18 um or a little less from the core's east edge, and the west column
+takes what is left on the site grid.
 
 .. list-table::
    :header-rows: 1
@@ -515,49 +526,106 @@ A lane stripe holds two banks of 16.72 um and the 14 um channel between them,
      - width (um)
      - contents
    * - west column
-     - 33
-     - kernel table (16.72) and its channel, ingress, evaluator, hazard, window, counters, APB and crossings
+     - 18.09
+     - APB and the crossing above the kernel table, ingress, the core reset synchronizer and the counters below the band
    * - four lane stripes
-     - 4 x 47.5 = 190
+     - 4 x 47.93 = 191.73
      - two banks and a channel in each row, the lane datapath in the central band
    * - gaps between stripes
-     - 3 x 1 = 3
+     - 3 x 1.05 = 3.14
      - banks of neighbouring stripes back to back
    * - east column
-     - 9
+     - 9.15
      - drain output registers
    * - total
-     - 235
-     - within the 236 um of the first-estimate outline
+     - 222.10
+     - the frozen core
 
-The floorplan places the stripes from the east. With a 14.04 um channel a
-stripe is 47.48 um wide, and with the 1 um gap the stripes repeat every
-48.49 um on the site grid. Lane 3 ends 9.72 um (180 sites) from the core's
-east edge, and the west column takes what is left, 235.55 - 9.72 - (3 x
-48.49 + 47.48) = 32.9 um at the first estimate. The floorplan script stops if
-the west column cannot hold the table and its channel, which is the check
-against the outline frozen at RTL freeze. If the frozen outline is narrower,
-the channels or the table's place are adjusted.
+The west column is narrower than the kernel table and a 14 um channel (30.8
+um), which is why the table stands in the central band (see Kernel table and
+evaluator). The floorplan script stops if the column is narrower than the
+table or the band lower than the table.
 
 In height, a bank row of 42 um stands flush with the north edge and another
-with the south edge, which leaves a central band of 157 - 2 x 42 = 73 um. Each
-lane's datapath sits in its 47.48 x 73 um share of the band, and its capture
-and write registers sit in its channel beside the bank pins.
+with the south edge, each on the M4 track grid (0.02 um above the core's
+south edge). That leaves a central band of 63.94 um, from y = 42.02 to
+105.96 um. Each lane's datapath sits in its share of the band, and its
+capture and write registers sit in its channel beside the bank pins.
+
+Kernel table and evaluator
+--------------------------
+
+The kernel table stands at the west end of the central band, flush with the
+west edge, from y = 63.96 um up to the lower edge of the north bank row. It is
+mirrored so that its pins face east into the band, where the evaluator sits:
+in the band under lane 0's west banks (x = 16.72 to 34.83 um) and in the part
+of the band below the table. No macro faces the table's pins, so it needs no
+channel of its own. The west column keeps its rows above the table for APB
+and the crossing, under the APB pins, and below the band for ingress, the
+core reset synchronizer and the counters, beside the stream pins.
+
+Placement regions
+-----------------
+
+Global placement gets one region per unit, so that each lane's datapath stays
+in its own stripe and the units that the data flow puts at the edges stay
+there. Without regions, the placer pulled lane 3's broadcast registers and
+weighted-visibility stage about 90 um west into lane 1's stripe, towards the
+evaluator that feeds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - boxes
+   * - lane j
+     - the lane's registers, clock gate, reset copy and stall copy, and the
+       logic whose loads all lie in the lane
+     - the lane's channel from edge to edge, and its share of the band 1 um
+       inside the stripe's sides (lane 0's share starts at its channel)
+   * - evaluator
+     - the kernel evaluator with the window, the hazard unit's next-stall
+       logic and their reset copies
+     - the band from the table to lane 0's channel, and the band below the
+       table
+   * - ingress
+     - ingress, the core reset synchronizer, and ingress's reset copy and
+       stall copy
+     - the west column's 12 um below the band
+   * - drain
+     - the east stream registers (``m_drain_*`` and the beat pipeline)
+     - the east column within the band
+
+Synthesis leaves the logic without module names, so a lane's logic is found
+from its loads. Every register, clock gate and macro belongs to a unit or to
+none, and a cell of logic joins a lane when its whole fan-out cone ends in
+that lane. Each lane then holds about 9,650 cells and 1,510 um², 36% of its
+region (48% for lane 0).
+
+The placer closes a region to every cell outside it. The regions therefore
+leave rows for the rest: the west column for APB, the crossing and the
+counters, 1 um corridors on each side of a lane for the OR tree that joins
+the lanes' drain beats, and 3 um along the pin edges for the port buffers.
+The drain's state and bank commands stay free, because they feed the head
+and all sixteen banks. The regions are removed once global placement is
+done, so that repair, clock tree and hold buffers go where they are needed,
+and the legalizer then moves the placed cells only locally.
 
 Channels and taps
 -----------------
 
 Rows narrower than 14 um beside a macro get no tap cells, so each channel is
-at least 14 um wide (260 sites of 0.054 um, 14.04 um). The table's channel is
-32.9 - 16.72 = 16.2 um. Two kinds of strip are too narrow for taps and carry
-hard placement blockages:
+at least 14 um wide (260 sites of 0.054 um, 14.04 um). Two kinds of strip
+are too narrow for taps and get no rows:
 
-- the 1 um gaps between neighbouring stripes, in both bank rows,
-- the 9.72 um east column beside lane 3's banks.
+- the 1.05 um gaps between neighbouring stripes, in both bank rows,
+- the 9.15 um east column beside lane 3's banks.
 
-The east column is therefore used only within the central band's height, from
-y = 42 to 115 um. The drain's pins and output registers stay there, and so do
-the input buffers of the scan pins above it.
+The east column is therefore used only within the central band's height. The
+drain's pins and output registers stay there, and so do the buffers of the
+scan pins above it. The west column is 18.09 um wide in the bank rows, and
+the rows east of the table run on into the band, so both keep their taps.
 
 Macros
 ------
@@ -574,21 +642,20 @@ stripe are mirrored to face their channel.
      - orientation
    * - bank west of a lane channel
      - 8
-     - x = x0 + 48.49 j, flush with the north or south edge
+     - x = 18.09 + 48.98 j, flush with the north or south edge
      - MY, pins facing east
    * - bank east of a lane channel
      - 8
-     - x = x0 + 30.76 + 48.49 j, flush with the north or south edge
+     - x = 18.09 + 31.21 + 48.98 j, flush with the north or south edge
      - R0, pins facing west
    * - kernel table
      - 1
-     - x = 0, flush with the south edge
+     - x = 0, y = 63.96 um, its top level with the north bank row's lower edge
      - MY, pins facing east
 
-Here j is the lane and x0 the west edge of lane 0's stripe, 32.9 um at the
-first estimate. Banks 0 and 1 of a slot are in the north row and banks 2 and 3
-in the south row, so the two banks that share a phase also share one end of
-the channel.
+Here j is the lane, and x counts from the core's west edge. Banks 0 and 1 of
+a slot are in the north row and banks 2 and 3 in the south row, so the two
+banks that share a phase also share one end of the channel.
 
 Pins
 ----
@@ -598,27 +665,27 @@ Pins
 
    * - interface
      - edge
-     - place in the first-estimate outline
+     - place in die coordinates
      - pins
    * - ``s_axis_*``
      - west, M4
-     - from 2 um above the kernel table to 2 um below the north edge
+     - y = 2 to 63 um, from 2 um above the die's corner to 2 um below the kernel table
      - 130
    * - ``m_drain_*``
      - east, M4
-     - the central band, 1 um inside the bank rows
+     - y = 44 to 97 um, the central band 1 um inside the bank rows
      - 267
    * - ``clk``, ``rst_n``
      - north, M5
-     - over lane 1's channel mouth, the one nearest the middle, 3 um inside its sides
+     - x = 88 to 96 um, over lane 1's channel mouth (the one nearest the middle), 3 um inside its sides
      - 2
    * - ``pclk``, ``presetn``, ``apb_*``
      - north, M5
-     - over the west column, from 2 um to 1 um short of lane 0
+     - x = 2 to 18 um, over the west column, 1 um short of lane 0
      - 90
    * - ``scan_*``
      - north, M5
-     - over the east column
+     - x = 214 to 223 um, over the east column
      - 34
    * - ``VDD``, ``VSS``
      - M9, over the block
@@ -626,10 +693,10 @@ Pins
      -
 
 Each data port is registered directly at the boundary, behind the input or
-output buffer that the flow places at the pin. The clock pin stands over a
-channel mouth because the die centre (x = 118 um) falls on a north-row bank of
-lane 1, where the clock's first buffer would land 42 um inside, past the
-macro.
+output buffer that the flow places at the pin. The scan inputs get theirs
+after the chains are stitched. The clock pin stands over a channel mouth
+because the die centre (x = 112 um) falls on a north-row bank of lane 1,
+where the clock's first buffer would land 42 um inside, past the macro.
 
 Clock plan
 ==========
@@ -654,17 +721,23 @@ The grid has M1 and M2 rails, M5 and M6 straps, via stacks through M7, and an
 M8 and M9 mesh with the block's supply pins on M9. The M5 straps cross the
 SRAMs to reach their M4 supply pins. Signals stay on M1 to M7.
 
+A stack's pad on M6 or M7 may be at most 0.64 um wide across its layer (rules
+M6.W.2 and M7.W.2 of the kit's deck), while the straps that a stack joins are
+1.6 um wide on M8 and M9. A stack from M6 to M9 therefore takes six columns of
+cuts (0.60 um) instead of fourteen, and one from an SRAM's M5 strap to M8
+four rows (0.29 um) instead of twenty.
+
 The SRAM's Liberty charges 1.345 pJ on each clock edge, rising and falling,
 whether or not the bank is enabled, plus 0.129 mW of leakage. A bank whose
 clock runs at 1.41 GHz therefore draws 2 x 1.345 pJ x 1.41 GHz + 0.13 mW =
 3.9 mW, about 6.2 mA at 0.63 V. The grid banks are clocked in each cycle
 while gridding, and sign-off takes the Liberty figure. The 3 mW that the
 targets assume for a bank is therefore too low, and the straps over each bank
-are sized for at least 4 mW (6.35 mA). The kernel table is clocked only for its five reads per visibility,
-5/32 x 3.79 mW + 0.13 mW = 0.72 mW, within its 1 mW budget. The sixteen banks
-and the table come to about 63.5 mW. All of these rest on the macro's
-typical-only view and are estimates. The logic's share comes from the
-workload run once a netlist exists.
+are sized for at least 4 mW (6.35 mA). The kernel table is clocked only for
+its five reads per visibility, 5/32 x 3.79 mW + 0.13 mW = 0.72 mW, within its
+1 mW budget. The sixteen banks and the table come to about 63.5 mW. All of
+these rest on the macro's typical-only view and are estimates. The logic's
+share comes from the workload run once a netlist exists.
 
 Static drop stays within 3% of 0.63 V at SS, 18.9 mV on each rail. We split it
 as a budget for the grid's design:
@@ -683,6 +756,25 @@ as a budget for the grid's design:
 
 For a bank, the straps and vias between the mesh and its M4 pins must then
 stay near 6 mV / 6.35 mA, about 1 ohm on each rail.
+
+The flow's own drop analysis, at its default activity (210 mW, 65 mW of it in
+the macros), gives the following for the layout at the frozen outline. The
+worst drop lies in the logic of the central band. At a bank's pins it stays
+under 3 mV at 3.8 mW, so the straps over a bank hold 4 mW well inside their
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - worst at a bank's pins
+   * - VDD
+     - 16.3 mV (2.59%)
+     - 2.6 mV
+   * - VSS
+     - 14.2 mV (2.25%)
+     - 1.7 mV
 
 Timing budgets
 ==============

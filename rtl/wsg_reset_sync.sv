@@ -15,7 +15,8 @@ module wsg_reset_sync (
     stage2 <= stage1;
   end
 
-  // test bypass
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // In test mode the internal reset is held inactive, so shifting and
+  // capture never depend on the reset pin.
+  assign rst_n_out = stage2 | scan_mode;
 
 endmodule
