@@ -88,21 +88,17 @@ set_max_delay 10000 -from [get_ports presetn] -ignore_clock_latency
 set_false_path -hold -from [get_ports presetn]
 
 # Scan ports
-# The chains are idle in functional mode. Their ports keep the tester's shift
-# budget of 40% of the core period against clk.
-set scan_inputs [get_ports scan_in[*]]
-set scan_outputs [get_ports scan_out[*]]
-set_input_delay {*}$core_reference -max 284 $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_output_delay {*}$core_reference -max 284 $scan_outputs
-set_output_delay {*}$core_reference -min 0 $scan_outputs
-# Idle clk chains: scan_in reaches only deselected scan inputs.
-set_false_path -from $scan_inputs -to [get_clocks clk]
-# Idle clk chains: nothing outside samples scan_out in functional mode.
-set_false_path -from [get_clocks clk] -to $scan_outputs
-# The pclk chain's ends cross to clk at the scan ports, which sit at the far
-# end of the north edge from the APB block. They carry data only while
-# shifting, so the bound is the 5 ns shift period, not the core period.
-set_max_delay 5000 -from $scan_inputs -to [get_clocks pclk] -ignore_clock_latency
-# The other end of the pclk chain, bounded the same way.
-set_max_delay 5000 -from [get_clocks pclk] -to $scan_outputs -ignore_clock_latency
+# The chains are idle in functional mode, but their ports keep plain budgets
+# on their own clocks so that the layout repairs hold on them. Chains 0 to 14
+# hold clk flops and take 40% of the core period each way; chain 15 holds the
+# pclk flops and takes the APB budget.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_reference -max 284 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 284 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$apb_reference -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_reference -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[15]}]

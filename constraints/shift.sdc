@@ -13,7 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test pins
-# Test mode bypasses the reset synchronizers, so the reset pins act directly.
+# Test mode holds both internal resets inactive, so the reset pins reach only
+# the first synchronizer stages.
 set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop loads SI and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
@@ -33,24 +34,27 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Scan ports
 # The tester takes 2 ns of each 5 ns cycle on either side of the block, as
-# does every other port in this mode.
+# does every other port in this mode. Chains 0 to 14 hold clk flops and
+# chain 15 the pclk flops, so each chain port is timed on its own clock.
 set core_reference [at_mean_arrival clk]
 set apb_reference [at_mean_arrival pclk]
-set scan_inputs [get_ports scan_in[*]]
-set scan_outputs [get_ports scan_out[*]]
-set_input_delay {*}$core_reference -max 2000 $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_input_delay {*}$apb_reference -max 2000 -add_delay $scan_inputs
-set_input_delay {*}$apb_reference -min 0 -add_delay $scan_inputs
-set_output_delay {*}$core_reference -max 2000 $scan_outputs
-set_output_delay {*}$core_reference -min 0 $scan_outputs
-set_output_delay {*}$apb_reference -max 2000 -add_delay $scan_outputs
-set_output_delay {*}$apb_reference -min 0 -add_delay $scan_outputs
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set apb_scan_inputs [get_ports {scan_in[15]}]
+set apb_scan_outputs [get_ports {scan_out[15]}]
+set_input_delay {*}$core_reference -max 2000 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 2000 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$apb_reference -max 2000 $apb_scan_inputs
+set_input_delay {*}$apb_reference -min 0 $apb_scan_inputs
+set_output_delay {*}$apb_reference -max 2000 $apb_scan_outputs
+set_output_delay {*}$apb_reference -min 0 $apb_scan_outputs
 
 # Functional ports and resets
-set core_inputs [get_ports {rst_n s_axis_tvalid s_axis_tdata[*]}]
+set core_inputs [get_ports {s_axis_tvalid s_axis_tdata[*]}]
 set core_outputs [get_ports {s_axis_tready m_drain_*}]
-set apb_inputs [get_ports {presetn apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$core_reference -max 2000 $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
@@ -75,3 +79,14 @@ set_false_path -hold -from $core_registers -to $apb_registers
 set_max_delay 709 -from $apb_registers -to $core_registers -ignore_clock_latency
 # Asynchronous crossing, bounded above; a hold check has no meaning here.
 set_false_path -hold -from $apb_registers -to $core_registers
+
+# Resets
+# rst_n is asynchronous and reaches only the first stage of the core reset
+# synchronizer, as in functional mode.
+set_max_delay 709 -from [get_ports rst_n] -ignore_clock_latency
+# Asynchronous input, bounded above; it has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+# presetn reaches only the first stage of the APB reset synchronizer.
+set_max_delay 5000 -from [get_ports presetn] -ignore_clock_latency
+# Asynchronous input, bounded above; it has no hold relation to pclk.
+set_false_path -hold -from [get_ports presetn]

@@ -339,6 +339,20 @@ for {set index 0} {$index < $chain_count} {incr index} {
     error "scan: $scan_in_name\[$index\] already has loads"
   }
 
+  # input buffer by the port
+  set in_buffer [odb::dbInst_create $block $buffer_master "${scan_in_name}${index}_buffer"]
+  [$in_buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "${scan_in_name}${index}_buffered"]
+  [$in_buffer findITerm Y] connect $net
+  lassign [$scan_in_port getFirstPinLocation] placed x y
+  if {!$placed} {
+    lassign [scan_center [lindex $order 0 0]] x y
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $in_buffer setLocation $x $y
+  $in_buffer setPlacementStatus PLACED
+
   set position 0
   foreach flop $order {
     set inst [lindex $flop 0]
