@@ -1,0 +1,583 @@
+# Floorplan, pin, layer and scan-chain targets of a placed wsg_slice
+
+foreach name {DEF FLOW_CONFIG SCAN_CHAINS} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL setup               $name is not set or names no file"
+    puts "floorplan: 0 passed, 1 failed"
+    exit 2
+  }
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(LEF_FILES)]} {
+  set lef_files $::env(LEF_FILES)
+} else {
+  set lef_files [concat $platform/lef/asap7_tech_1x_201209.lef \
+    [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef] \
+    $platform/lef/fakeram_256x64.lef]
+}
+if {[info exists ::env(LIB_FILES)]} {
+  set lib_files $::env(LIB_FILES)
+} else {
+  set lib_files [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_*.lib*] \
+    $platform/lib/NLDM/fakeram_256x64.lib]
+}
+
+set passed 0
+set failed 0
+proc result {ok item figure} {
+  if {$ok} {
+    incr ::passed
+    set word PASS
+  } else {
+    incr ::failed
+    set word FAIL
+  }
+  puts [format "%-4s %-22s %s" $word $item $figure]
+}
+
+# Design
+suppress_message STA 1212
+suppress_message ORD 2056
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $lib_files {
+  read_liberty $lib
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_x0 [um [$die xMin]]
+set die_y0 [um [$die yMin]]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# Outline
+set aspect_target 1.5
+set width [expr {$die_x1 - $die_x0}]
+set height [expr {$die_y1 - $die_y0}]
+set aspect [expr {$width / $height}]
+result [expr {abs($aspect - $aspect_target) <= 0.01 * $aspect_target}] outline \
+  [format "%.2f x %.2f um, width/height %.3f (3:2 east-west)" $width $height $aspect]
+
+# Utilization
+# Before RTL freeze the outline is an estimate, so 62 % is held within 5
+# points. Once the outline is frozen, UTIL_TOLERANCE can tighten that.
+set util_target 62.0
+set util_tolerance [expr {[info exists ::env(UTIL_TOLERANCE)] ? $::env(UTIL_TOLERANCE) : 5.0}]
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+set macros {}
+set others {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type eq "CORE_SPACER"} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq "fakeram_256x64"} {
+      lappend macros $inst
+    } else {
+      lappend others [$inst getName]
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+result [expr {abs($util - $util_target) <= $util_tolerance}] utilization \
+  [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2, target %.0f +/- %.1f)" \
+    $util $cell_area $macro_area $core_area $util_target $util_tolerance]
+result [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
+
+# Macros
+result [expr {[llength $macros] == 17 && [llength $others] == 0}] macro_count \
+  "[llength $macros] fakeram_256x64, other macros: [expr {[llength $others] ? $others : {none}}]"
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlap_y {a b} {
+  return [expr {[lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
+}
+
+# nearest macro on one side that shares rows with this one, and the gap to it
+proc neighbour {inst side} {
+  set box [box_of $inst]
+  set best ""
+  set best_gap 1e9
+  foreach other $::macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [box_of $other]
+    if {![overlap_y $box $obox]} {
+      continue
+    }
+    if {$side eq "east"} {
+      set gap [expr {[lindex $obox 0] - [lindex $box 2]}]
+    } else {
+      set gap [expr {[lindex $box 0] - [lindex $obox 2]}]
+    }
+    if {$gap >= 0 && $gap < $best_gap} {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  return [list $best $best_gap]
+}
+
+proc pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 {return west}
+    MY {return east}
+    default {return none}
+  }
+}
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+set table_pattern [expr {[info exists ::env(TABLE_PATTERN)] ? $::env(TABLE_PATTERN) : "u_kernel*u_table*"}]
+set channel_min 14.0
+set table ""
+set banks {}
+foreach inst $macros {
+  if {[string match $table_pattern [plain_name $inst]]} {
+    set table $inst
+  } else {
+    lappend banks $inst
+  }
+}
+
+set edge_tolerance 0.3
+proc edge_of {inst} {
+  set box [box_of $inst]
+  if {abs([lindex $box 3] - $::core_y1) <= $::edge_tolerance} {
+    return north
+  }
+  if {abs([lindex $box 1] - $::core_y0) <= $::edge_tolerance} {
+    return south
+  }
+  return none
+}
+
+proc inside_core {inst} {
+  lassign [box_of $inst] x0 y0 x1 y1
+  return [expr {$x0 >= $::core_x0 && $y0 >= $::core_y0 && $x1 <= $::core_x1 && $y1 <= $::core_y1}]
+}
+
+set bank_x0 1e9
+foreach inst $banks {
+  set bank_x0 [expr {min($bank_x0, [lindex [box_of $inst] 0])}]
+}
+
+if {$table eq ""} {
+  result 0 kernel_table "no macro matches $table_pattern"
+} else {
+  lassign [neighbour $table east] facing gap
+  set ok [expr {[inside_core $table] && [edge_of $table] eq "south"
+                && [$table getOrient] eq "MY" && [lindex [box_of $table] 2] <= $bank_x0
+                && $gap >= $channel_min}]
+  result $ok kernel_table [format "%s: %s, %s, east edge at %.2f um, pins face a %.2f um channel" \
+    [plain_name $table] [edge_of $table] [$table getOrient] [lindex [box_of $table] 2] $gap]
+}
+
+foreach inst $banks {
+  set side [pin_side $inst]
+  set edge [edge_of $inst]
+  set figure "[plain_name $inst]: $edge, [$inst getOrient]"
+  set ok [expr {[inside_core $inst] && $edge ne "none" && $side ne "none"}]
+  if {$side eq "none"} {
+    append figure ", pins on neither side edge"
+  }
+  if {$side ne "none"} {
+    lassign [neighbour $inst $side] partner gap
+    if {$partner eq ""} {
+      set ok 0
+      append figure ", pins face no bank"
+    } else {
+      set facing_back [expr {[pin_side $partner] ne $side && [pin_side $partner] ne "none"}]
+      set ok [expr {$ok && $facing_back && $partner ne $table && $gap >= $channel_min
+                    && [edge_of $partner] eq $edge}]
+      append figure [format ", pins face %s (%s) across %.2f um" \
+        [plain_name $partner] [$partner getOrient] $gap]
+    }
+  }
+  result $ok grid_bank $figure
+}
+
+# Keep-outs beside macros
+set row_min 14.0
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend hard_blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+
+foreach inst $macros {
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    lassign [box_of $inst] x0 y0 x1 y1
+    lappend hard_blockages [list [expr {$x0 - [um [$halo xMin]]}] [expr {$y0 - [um [$halo yMin]]}] \
+      [expr {$x1 + [um [$halo xMax]]}] [expr {$y1 + [um [$halo yMax]]}]]
+  }
+}
+
+# free stretches of a row inside [x0, x1], with blockages taken out
+proc free_segments {row_box x0 x1} {
+  set segments [list [list [expr {max($x0, [lindex $row_box 0])}] [expr {min($x1, [lindex $row_box 2])}]]]
+  foreach blocked $::hard_blockages {
+    if {![overlap_y $row_box $blocked]} {
+      continue
+    }
+    set next {}
+    foreach segment $segments {
+      lassign $segment a b
+      if {[lindex $blocked 0] > $a} {
+        lappend next [list $a [expr {min($b, [lindex $blocked 0])}]]
+      }
+      if {[lindex $blocked 2] < $b} {
+        lappend next [list [expr {max($a, [lindex $blocked 2])}] $b]
+      }
+    }
+    set segments $next
+  }
+  return [lmap segment $segments {
+    expr {[lindex $segment 1] - [lindex $segment 0] > 0.001 ? $segment : [continue]}
+  }]
+}
+
+set rows {}
+set site_width 0.0
+foreach row [$block getRows] {
+  set site_width [um [[$row getSite] getWidth]]
+  set box [$row getBBox]
+  lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+foreach inst $macros {
+  set box [box_of $inst]
+  set figures {}
+  set ok 1
+  foreach side {west east} {
+    lassign [neighbour $inst $side] other gap
+    if {$side eq "west"} {
+      set x1 [lindex $box 0]
+      set x0 [expr {$other eq "" ? $core_x0 : $x1 - $gap}]
+    } else {
+      set x0 [lindex $box 2]
+      set x1 [expr {$other eq "" ? $core_x1 : $x0 + $gap}]
+    }
+    set narrowest ""
+    foreach row $rows {
+      if {![overlap_y $box $row]} {
+        continue
+      }
+      foreach segment [free_segments $row $x0 $x1] {
+        set length [expr {[lindex $segment 1] - [lindex $segment 0]}]
+        if {$narrowest eq "" || $length < $narrowest} {
+          set narrowest $length
+        }
+      }
+    }
+    if {$narrowest eq ""} {
+      lappend figures "$side blocked"
+    } else {
+      lappend figures [format "%s rows %.2f um" $side $narrowest]
+      # A 14 um channel holds 13.99 um of whole sites, so one site is allowed.
+      if {$narrowest < $row_min - $site_width} {
+        set ok 0
+      }
+    }
+  }
+  result $ok keepout "[plain_name $inst]: [join $figures {, }]"
+}
+
+# Pins
+set top_layer M7
+set mid_x [expr {($die_x0 + $die_x1) / 2.0}]
+set pin_tolerance 0.1
+set max_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+set channels {}
+foreach inst $banks {
+  if {[edge_of $inst] eq "north" && [$inst getOrient] eq "MY"} {
+    lassign [neighbour $inst east] partner gap
+    if {$partner ne "" && [edge_of $partner] eq "north" && [$partner getOrient] eq "R0"} {
+      lappend channels [list [lindex [box_of $inst] 2] [lindex [box_of $partner] 0]]
+    }
+  }
+}
+
+proc over_channel {x} {
+  foreach channel $::channels {
+    if {$x > [lindex $channel 0] && $x < [lindex $channel 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set groups {
+  s_axis   {s_axis_*}                  west
+  m_drain  {m_drain_*}                 east
+  apb      {apb_* pclk presetn}        north_west
+  scan     {scan_*}                    north_east
+  clock    {clk rst_n}                 north_channel
+}
+foreach {group patterns rule} $groups {
+  set count($group) 0
+  set misplaced($group) {}
+}
+set unassigned {}
+set high_pins {}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set plain [string map {\\ ""} $name]
+  set group ""
+  foreach {candidate patterns rule} $groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        set group $candidate
+        set group_rule $rule
+      }
+    }
+  }
+  if {$group eq ""} {
+    lappend unassigned $plain
+    continue
+  }
+  incr count($group)
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  if {[llength $boxes] == 0} {
+    lappend misplaced($group) "$plain (unplaced)"
+    continue
+  }
+  set box [lindex $boxes 0]
+  foreach box_item $boxes {
+    if {[[$box_item getTechLayer] getRoutingLevel] > $max_level} {
+      lappend high_pins "$plain on [[$box_item getTechLayer] getName]"
+    }
+  }
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  set x [expr {($x0 + $x1) / 2.0}]
+  set west [expr {$x0 <= $die_x0 + $pin_tolerance}]
+  set east [expr {$x1 >= $die_x1 - $pin_tolerance}]
+  set north [expr {$y1 >= $die_y1 - $pin_tolerance}]
+  switch $group_rule {
+    west {set ok $west}
+    east {set ok $east}
+    north_west {set ok [expr {$north && $x < $mid_x}]}
+    north_east {set ok [expr {$north && $x > $mid_x}]}
+    north_channel {set ok [expr {$north && [over_channel $x]}]}
+  }
+  if {!$ok} {
+    lappend misplaced($group) [format "%s at (%.2f, %.2f)" $plain $x [expr {($y0 + $y1) / 2.0}]]
+  }
+}
+
+set rule_text {
+  s_axis "west edge"
+  m_drain "east edge"
+  apb "north edge, west half"
+  scan "north edge, east half"
+  clock "north edge, over a channel between north banks"
+}
+foreach {group patterns rule} $groups {
+  set bad $misplaced($group)
+  set figure "$count($group) pins on the [dict get $rule_text $group]"
+  if {[llength $bad]} {
+    append figure ", misplaced: [join [lrange $bad 0 4] {; }]"
+    if {[llength $bad] > 5} {
+      append figure " and [expr {[llength $bad] - 5}] more"
+    }
+  }
+  result [expr {$count($group) > 0 && [llength $bad] == 0}] pins_$group $figure
+}
+result [expr {[llength $unassigned] == 0}] pins_other \
+  "[llength $unassigned] pins without a side rule [lrange $unassigned 0 4]"
+
+# Routing layers
+result [expr {[llength $high_pins] == 0}] pin_layers \
+  "[llength $high_pins] pins above $top_layer [lrange $high_pins 0 4]"
+
+set setting [exec make --no-print-directory -s -f $::env(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$::env(FLOW_CONFIG) print-MAX_ROUTING_LAYER 2>@1]
+regexp {MAX_ROUTING_LAYER\s*[:=]\s*(\S+)} $setting -> max_routing
+result [expr {[info exists max_routing] && $max_routing eq $top_layer}] max_routing_layer \
+  "[expr {[info exists max_routing] ? $max_routing : {unreadable}}] in the flow settings"
+
+# Clock domains of the registers
+proc find_inst {name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ ""} $name]] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+create_clock -name clk -period 1 [get_ports clk]
+create_clock -name pclk -period 1 [get_ports pclk]
+foreach clock {clk pclk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [find_inst [get_full_name $cell]]
+    if {$inst ne "NULL"} {
+      lappend domain($inst) $clock
+    }
+  }
+}
+
+proc buffer_like {master} {
+  set name [$master getName]
+  if {![info exists ::buffer_like_cache($name)]} {
+    set cell [get_lib_cells -quiet $name]
+    set ::buffer_like_cache($name) [expr {$cell ne ""
+      && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+  }
+  return $::buffer_like_cache($name)
+}
+
+# what drives an instance's D pin, looking through buffers and inverters
+proc d_source {inst} {
+  set iterm [$inst findITerm D]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[[$candidate getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq "" || ![buffer_like [$driver getMaster]]} {
+      return [list inst $driver]
+    }
+    set net "NULL"
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set net [$candidate getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Synchronizer flops: first stages take a reset pin or another domain's
+# register straight into D, second stages take a first stage.
+set reset_ports {rst_n presetn}
+set first_stages {}
+foreach inst [array names domain] {
+  lassign [d_source $inst] kind source
+  if {$kind eq "port" && $source in $reset_ports} {
+    lappend first_stages $inst
+  } elseif {$kind eq "inst" && [info exists domain($source)]
+            && [lindex $domain($source) 0] ne [lindex $domain($inst) 0]} {
+    lappend first_stages $inst
+  }
+}
+set synchronizers $first_stages
+foreach inst [array names domain] {
+  lassign [d_source $inst] kind source
+  if {$kind eq "inst" && $source in $first_stages} {
+    lappend synchronizers $inst
+  }
+}
+
+# Scan chains
+set chain_count 16
+set chains [dict create]
+set handle [open $::env(SCAN_CHAINS)]
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [regexp -all -inline {\S+} $line] chain position name
+  dict lappend chains $chain $name
+}
+close $handle
+
+result [expr {[dict size $chains] == $chain_count}] scan_chain_count \
+  "[dict size $chains] chains in [file tail $::env(SCAN_CHAINS)] (target $chain_count)"
+
+set chained_synchronizers {}
+foreach chain [lsort -dictionary [dict keys $chains]] {
+  set names [dict get $chains $chain]
+  set members {clk 0 pclk 0 none 0}
+  set missing 0
+  foreach name $names {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+      incr missing
+      continue
+    }
+    if {[info exists domain($inst)] && [llength $domain($inst)] == 1} {
+      dict incr members $domain($inst)
+    } else {
+      dict incr members none
+    }
+    if {$inst in $synchronizers} {
+      lappend chained_synchronizers [plain_name $inst]
+    }
+  }
+  set clk_count [dict get $members clk]
+  set pclk_count [dict get $members pclk]
+  set ok [expr {$missing == 0 && [dict get $members none] == 0 && [llength $names] > 0
+                && ($clk_count == 0 || $pclk_count == 0)}]
+  result $ok scan_chain "$chain: [llength $names] flops, clk $clk_count, pclk $pclk_count,\
+    other [dict get $members none], not found $missing"
+}
+result [expr {[llength $first_stages] > 0 && [llength $chained_synchronizers] == 0}] scan_synchronizers \
+  "[llength $chained_synchronizers] of [llength $synchronizers] synchronizer flops in chains\
+  [lrange $chained_synchronizers 0 4]"
+
+puts "floorplan: $passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,115 @@
+#!/bin/sh
+# Runs each of the project's own checks on the real design and on a copy with
+# one fault. The good run must not fail the item and the faulty one must.
+# Arguments pick the groups (floorplan xcheck vt timing), all by default.
+
+cd "$(dirname "$0")/../.." || exit 1
+
+results=${RESULTS:-build/flow/base/results/asap7/wsg_slice/base}
+placed_def=${PLACED_DEF:-$results/3_place.def}
+scan_chains=${SCAN_CHAINS:-$results/scan_chains.txt}
+netlist=${NETLIST:-$results/6_final.v}
+spef=${SPEF:-$results/6_final.spef}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+out=build/checks/bad
+mkdir -p "$out"
+groups=${*:-floorplan xcheck vt timing}
+passed=0
+failed=0
+
+fail() {
+  echo "FAIL $1"
+  failed=$((failed + 1))
+}
+
+# name, item pattern, good log, bad log, and "optional" where the good run
+# need not print the item at all
+expect() {
+  if grep -Eq "^FAIL +$2" "$3"; then
+    fail "$1: the good input already fails $2 (see $3)"
+  elif [ "$5" != optional ] && ! grep -Eq "^PASS +$2" "$3"; then
+    fail "$1: the good input gives no result for $2 (see $3)"
+  elif grep -Eq "^FAIL +$2" "$4"; then
+    echo "PASS $1: $(grep -E "^FAIL +$2" "$4" | head -n 1 | cut -c 1-150)"
+    passed=$((passed + 1))
+  else
+    fail "$1: the faulty input passes $2 (see $4)"
+  fi
+}
+
+need() {
+  for file in "$@"; do
+    if [ ! -r "$file" ]; then
+      fail "$group: no $file"
+      return 1
+    fi
+  done
+}
+
+floorplan_check() {
+  DEF=$1 SCAN_CHAINS=$2 FLOW_CONFIG=flow/config.mk \
+    openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl >"$3" 2>&1
+}
+
+timing_check() {
+  NETLIST=$2 SPEF=$spef SDC_FUNC=$3 SDC_SHIFT=constraints/shift.sdc \
+    sta -threads 2 -no_init -no_splash -exit "scripts/$1.tcl" >"$4" 2>&1
+}
+
+for group in $groups; do
+  case $group in
+  floorplan)
+    need "$placed_def" "$scan_chains" || continue
+    floorplan_check "$placed_def" "$scan_chains" "$out/floorplan_good.log"
+    for patch in macro_rotated pin_wrong_edge; do
+      IN_DEF=$placed_def OUT_DEF=$out/$patch.def \
+        openroad -no_init -no_splash -exit "tests/checks/$patch.tcl" >"$out/$patch.patch.log" 2>&1 \
+        || { fail "$patch: the patch did not apply (see $out/$patch.patch.log)"; continue; }
+      floorplan_check "$out/$patch.def" "$scan_chains" "$out/$patch.log"
+    done
+    expect macro_rotated 'grid_bank +u_lane_1\.u_bank_2\.u_ram:' "$out/floorplan_good.log" "$out/macro_rotated.log"
+    expect pin_wrong_edge 'pins_s_axis ' "$out/floorplan_good.log" "$out/pin_wrong_edge.log"
+    tclsh tests/checks/chain_mixed.tcl "$scan_chains" "$out/chain_mixed.txt"
+    floorplan_check "$placed_def" "$out/chain_mixed.txt" "$out/chain_mixed.log"
+    expect chain_mixed 'scan_chain ' "$out/floorplan_good.log" "$out/chain_mixed.log"
+    ;;
+  xcheck)
+    tests/xcheck/run.sh >"$out/xcheck_good.log" 2>&1
+    rm -rf "$out/rtl"
+    cp -r rtl "$out/rtl"
+    if patch -s -d "$out/rtl" -p1 <tests/checks/drain_no_reset.patch >"$out/xcheck_patch.log" 2>&1; then
+      RTL_DIR=$out/rtl XCHECK_DIR=$out/xcheck tests/xcheck/run.sh >"$out/xcheck_bad.log" 2>&1
+      expect drain_no_reset 'reset_xcheck' "$out/xcheck_good.log" "$out/xcheck_bad.log"
+    else
+      fail "drain_no_reset: the patch no longer applies to rtl/wsg_drain.sv"
+    fi
+    ;;
+  vt)
+    need "$placed_def" || continue
+    tclsh scripts/vt_share.tcl "$placed_def" >"$out/vt_good.log" 2>&1
+    sed -f tests/checks/all_slvt.sed "$placed_def" >"$out/all_slvt.def"
+    tclsh scripts/vt_share.tcl "$out/all_slvt.def" >"$out/vt_bad.log" 2>&1
+    expect all_slvt 'slvt_share' "$out/vt_good.log" "$out/vt_bad.log"
+    ;;
+  timing)
+    need "$netlist" "$spef" || continue
+    timing_check clock_skew "$netlist" constraints/func.sdc "$out/skew_good.log"
+    tclsh tests/checks/sram_clock_at_root.tcl "$netlist" "$out/sram_clock_at_root.v"
+    timing_check clock_skew "$out/sram_clock_at_root.v" constraints/func.sdc "$out/skew_bad.log"
+    expect sram_clock_at_root 'clock_skew +func_ff' "$out/skew_good.log" "$out/skew_bad.log"
+    cat constraints/func.sdc tests/checks/clock_slew_limit.sdc >"$out/clock_slew_limit.sdc"
+    timing_check clock_skew "$netlist" "$out/clock_slew_limit.sdc" "$out/slew_bad.log"
+    expect clock_slew_limit 'clock_path_slew +func_ss clk' "$out/skew_good.log" "$out/slew_bad.log" optional
+    timing_check endpoints "$netlist" constraints/func.sdc "$out/endpoints_good.log"
+    sed -f tests/checks/short_period.sed constraints/func.sdc >"$out/short_period.sdc"
+    timing_check endpoints "$netlist" "$out/short_period.sdc" "$out/endpoints_bad.log"
+    expect short_period 'stall ' "$out/endpoints_good.log" "$out/endpoints_bad.log"
+    ;;
+  *)
+    fail "no group $group"
+    ;;
+  esac
+done
+
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
