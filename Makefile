@@ -49,7 +49,7 @@ $(STAMPS)/synth.sum: FORCE
 	$(call stamp,Design,$(RTL) $(SYNTH_SOURCES) constraints/func.sdc constraints/flow.sdc)
 
 $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
-	$(call stamp,Floorplan,$< $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+	$(call stamp,Floorplan,$< $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,Placement,$< $(RESULTS)/2_floorplan.sdc flow/pins.tcl flow/place.tcl flow/rc.tcl $(SCAN_SCRIPTS))

@@ -770,10 +770,10 @@ share.
      - worst drop
      - worst at a bank's pins
    * - VDD
-     - 16.3 mV (2.59%)
+     - 16.4 mV (2.60%)
      - 2.6 mV
    * - VSS
-     - 14.2 mV (2.25%)
+     - 14.3 mV (2.28%)
      - 1.7 mV
 
 Timing budgets

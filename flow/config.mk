@@ -22,9 +22,9 @@ export LAYER_PARASITICS_FILE = $(WSG_ROOT)/flow/rc.tcl
 # Floorplan
 # The outline is a 3:2 core holding the placed cells (taps included) and 17
 # SRAMs of 702.24 um2 at 62% utilization, snapped to sites and rows, with a
-# margin of four rows all round for the pins. PLACED_CELL_AREA takes the
-# placed area at RTL freeze; until then it is the plan's estimate.
-export PLACED_CELL_AREA ?= 11000
+# margin of four rows all round for the pins. PLACED_CELL_AREA is the cell
+# and tap area of the routed layout at RTL freeze, without fill.
+export PLACED_CELL_AREA ?= 8450
 export CORE_MARGIN_UM = 1.08
 CORE_SIZE := $(shell awk 'BEGIN { \
     core = ($(PLACED_CELL_AREA) + 11938.08) / 0.62; \
@@ -38,6 +38,7 @@ export DIE_AREA = 0 0 \
     $(shell awk 'BEGIN { printf "%.3f %.3f", 2 * $(CORE_MARGIN_UM) + $(CORE_WIDTH), 2 * $(CORE_MARGIN_UM) + $(CORE_HEIGHT) }')
 export POST_FLOORPLAN_TCL = $(WSG_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(WSG_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(WSG_ROOT)/flow/regions.tcl
 export TAPCELL_TCL = $(WSG_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(WSG_ROOT)/flow/pdn.tcl
 

@@ -2,11 +2,15 @@
 
 # Lane j's four banks stand in stripe j, counted from the west. Banks 0 and 1
 # sit flush with the north edge, banks 2 and 3 with the south edge, and each
-# pair is mirrored so that both pin edges face one channel. The kernel table
-# stands in the west column, flush with the south and west edges, its pins
-# facing east. Stripes stand back to back and the east column is kept for
-# the drain output registers. A channel holds 14.04 um of rows between two
-# row halos of 0.216 um.
+# pair is mirrored so that both pin edges face one channel. Stripes stand
+# back to back and the east column is kept for the drain output registers. A
+# channel holds 14.04 um of rows between two row halos of 0.216 um.
+#
+# The west column left by the frozen outline is narrower than the table and
+# a 14 um channel, so the kernel table stands at the west end of the central
+# band instead, flush with the west edge and level with the lower edge of the
+# north bank row. Its pins face east into the band, where the evaluator sits,
+# and the column keeps its rows above and below it for APB and ingress.
 set block [ord::get_db_block]
 set site_width 0.054
 set pin_pitch 0.048
@@ -63,8 +67,11 @@ set stripe_width [expr {$right_offset + $macro_width}]
 set stripe_pitch [expr {[on_site [expr {$core_left + $stripe_width + $back_gap}] $core_left $site_width] - $core_left}]
 set stripes_width [expr {3 * $stripe_pitch + $stripe_width}]
 set first_stripe [on_site [expr {$core_right - $east_column - $stripes_width}] $core_left $site_width]
-if {$first_stripe - $core_left - $macro_width < $channel_width} {
-    error "macros: the west column is too narrow for the kernel table and its channel"
+if {$first_stripe - $core_left < $macro_width} {
+    error "macros: the west column is narrower than the kernel table"
+}
+if {$north_y - ($south_y + $macro_height) < $macro_height} {
+    error "macros: the central band is lower than the kernel table"
 }
 puts [format "macros: stripes of %.3f um at a pitch of %.3f um from x = %.3f, west column %.3f um" \
     $stripe_width $stripe_pitch $first_stripe [expr {$first_stripe - $core_left}]]
@@ -86,7 +93,8 @@ foreach entry $banks {
 }
 
 # Kernel table
-place_macro -macro_name [$kernel_table getName] -location [list $core_left $south_y] -orientation MY -exact
+place_macro -macro_name [$kernel_table getName] -location [list $core_left [expr {$north_y - $macro_height}]] \
+    -orientation MY -exact
 $kernel_table setPlacementStatus FIRM
 
 foreach inst [concat [lmap entry $banks {lindex $entry 2}] $kernel_table] {

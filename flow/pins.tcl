@@ -1,6 +1,6 @@
 # Pins by interface
 
-# The stream enters west above the kernel table and the drain leaves east
+# The stream enters west below the kernel table and the drain leaves east
 # between the bank rows. APB takes the north edge over the west column, scan
 # the north edge over the east column, and clk with rst_n the mouth of the
 # channel nearest the middle of the north edge, so that the clock's first
@@ -31,7 +31,7 @@ set die_top [microns [$die yMax]]
 # Macro rows and channels
 set north {}
 set south_top 0
-set table_top 0
+set table_bottom 0
 set stripes_left $die_right
 set stripes_right 0
 foreach inst [$block getInsts] {
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     set bottom [microns [$box yMin]]
     set top [microns [$box yMax]]
     if {[string match *table* [$inst getName]]} {
-        set table_top $top
+        set table_bottom $bottom
         continue
     }
     set stripes_left [expr {min($stripes_left, $left)}]
@@ -76,7 +76,7 @@ puts [format "pins: clk and rst_n over the channel from %.2f to %.2f um" $mouth_
 
 # Regions
 set_io_pin_constraint -pin_names [ports_like $block {s_axis_*}] \
-    -region [format "left:%.2f-%.2f" [expr {$table_top + 2}] [expr {$die_top - 2}]]
+    -region [format "left:2-%.2f" [expr {$table_bottom - 2}]]
 set_io_pin_constraint -pin_names [ports_like $block {m_drain_*}] \
     -region [format "right:%.2f-%.2f" [expr {$south_top + 1}] [expr {$north_bottom - 1}]]
 set_io_pin_constraint -pin_names [ports_like $block {apb_* pclk presetn}] \

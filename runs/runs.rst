@@ -1,0 +1,104 @@
+====
+Runs
+====
+
+Each run builds the whole slice with ``make VARIANT=NAME`` in
+``build/flow/NAME``. Timing is the flow's final report on extracted
+parasitics, setup at SS and hold at FF, unless the stage says otherwise.
+Overflow is the global router's total, and DRC counts the detailed router's
+violations. Cell area and cells are standard cells without taps or fill, and
+utilization counts cells, taps and macros over the core. A commit marked +
+is the working tree over that commit, with the changes that the run's record
+describes. Sign-off figures are in the records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um²)
+     - cells
+     - utilization
+   * - first-outline
+     - b90e0b0
+     - final
+     - +10.7
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 8,305
+     - 54,610
+     - 55.1%
+   * - outline-fenced
+     - b90e0b0+
+     - global placement, stopped
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - outline-corridors
+     - b90e0b0+
+     - detailed placement, ideal clocks
+     - -7.5
+     - -18
+     - -6.5
+     - none
+     - none
+     - not read
+     - not read
+     - not read
+   * - outline-drain
+     - b90e0b0+
+     - detailed placement, ideal clocks
+     - -268.9
+     - -8,988
+     - -7.3
+     - none
+     - none
+     - not read
+     - not read
+     - not read
+   * - outline
+     - b90e0b0+
+     - final
+     - +9.6
+     - 0
+     - +11.6
+     - 9
+     - 0
+     - 8,336
+     - 55,185
+     - 62.1%
+   * - grid
+     - b90e0b0+
+     - final
+     - +8.2
+     - 0
+     - +7.1
+     - 3
+     - 0
+     - 8,292
+     - 54,980
+     - 62.0%
+   * - base
+     - e9e1397+
+     - final
+     - +13.1
+     - 0
+     - +9.1
+     - 3
+     - 0
+     - 8,295
+     - 54,967
+     - 62.0%
