@@ -195,15 +195,30 @@ foreach inst $banks {
   set bank_x0 [expr {min($bank_x0, [lindex [box_of $inst] 0])}]
 }
 
+# The table stands flush west in the central band between the bank rows,
+# its pins facing east into the band.
+set band_y0 $core_y0
+set band_y1 $core_y1
+foreach inst $banks {
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {[edge_of $inst] eq "south"} {
+    set band_y0 [expr {max($band_y0, $y1)}]
+  } elseif {[edge_of $inst] eq "north"} {
+    set band_y1 [expr {min($band_y1, $y0)}]
+  }
+}
 if {$table eq ""} {
   result 0 kernel_table "no macro matches $table_pattern"
 } else {
+  lassign [box_of $table] x0 y0 x1 y1
   lassign [neighbour $table east] facing gap
-  set ok [expr {[inside_core $table] && [edge_of $table] eq "south"
-                && [$table getOrient] eq "MY" && [lindex [box_of $table] 2] <= $bank_x0
-                && $gap >= $channel_min}]
-  result $ok kernel_table [format "%s: %s, %s, east edge at %.2f um, pins face a %.2f um channel" \
-    [plain_name $table] [edge_of $table] [$table getOrient] [lindex [box_of $table] 2] $gap]
+  set west_flush [expr {abs($x0 - $core_x0) <= $edge_tolerance}]
+  set in_band [expr {$y0 >= $band_y0 - $edge_tolerance && $y1 <= $band_y1 + $edge_tolerance}]
+  set ok [expr {[inside_core $table] && $west_flush && $in_band
+                && [$table getOrient] eq "MY" && $x1 <= $bank_x0 && $gap >= $channel_min}]
+  set facing_text [expr {$facing eq "" ? "open band" : [format "a %.2f um channel" $gap]}]
+  result $ok kernel_table [format "%s: west edge at %.2f um, band %.2f to %.2f um, y %.2f to %.2f um, %s, pins face %s" \
+    [plain_name $table] $x0 $band_y0 $band_y1 $y0 $y1 [$table getOrient] $facing_text]
 }
 
 foreach inst $banks {
