@@ -1,0 +1,112 @@
+#!/usr/bin/env bash
+# Builds the wsg_slice testbench and runs every bench run, from the repository root.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+usage() {
+  cat <<'TEXT'
+usage: tests/run_bench.sh [--sim] [--model] [--only TEST] [--jobs N]
+  --sim        run in the four-state simulator named in tools/ instead of Verilator
+  --model      cross-check the reference model against its Python twin first
+  --only TEST  run only the runs whose plusargs contain TEST
+  --jobs N     runs side by side (default 3)
+TEXT
+}
+
+simulator=verilator
+model_check=0
+only=""
+jobs=3
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --sim) simulator=four_state ;;
+    --model) model_check=1 ;;
+    --only) only="$2"; shift ;;
+    --jobs) jobs="$2"; shift ;;
+    -h|--help) usage; exit 0 ;;
+    *) usage; exit 2 ;;
+  esac
+  shift
+done
+
+runs=(
+  "+test=workload"
+  "+test=table"
+  "+test=load_mix"
+  "+test=hazard"
+  "+test=drain"
+  "+test=drop"
+  "+test=core_reset"
+  "+test=apb_reset"
+  "+test=both_reset"
+  "+test=registers"
+)
+period_ns=0.709
+build=build/tb
+files=(model/wsg_ref_pkg.sv rtl/*.sv tb/models/*.sv tb/wsg_slice_tb.sv)
+mkdir -p "$build/logs"
+
+# Reference model against its twin
+if [ "$model_check" = 1 ]; then
+  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module wsg_ref_selftest \
+    --Mdir "$build/model" model/wsg_ref_pkg.sv model/wsg_ref_selftest.sv -o selftest > "$build/model.log" 2>&1
+  "$build/model/selftest" | grep -q "model self-test passed"
+  python3 model/wsg_model.py
+  "$build/model/selftest" +cases=5 | grep -E '^[DC] ' > "$build/model_sv.txt"
+  python3 model/wsg_model.py --cases 5 > "$build/model_py.txt"
+  if ! cmp -s "$build/model_sv.txt" "$build/model_py.txt"; then
+    echo "model: the SystemVerilog model and its Python twin disagree"
+    exit 1
+  fi
+  echo "model: $(grep -c '^D' "$build/model_py.txt") drain beats agree on 5 fixed cases"
+fi
+
+# Build
+if [ "$simulator" = verilator ]; then
+  binary="$build/verilator/bench"
+  newest=$(ls -t "${files[@]}" | head -1)
+  if [ ! -x "$binary" ] || [ "$newest" -nt "$binary" ]; then
+    echo "building the testbench in Verilator"
+    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module wsg_slice_tb --Mdir "$build/verilator" "${files[@]}" -o bench > "$build/verilator.log" 2>&1 || {
+      tail -20 "$build/verilator.log"
+      exit 1
+    }
+  fi
+else
+  printf '%s\n' "${files[@]}" > "$build/files.f"
+fi
+
+# One run: its log, its verdict and its time
+run_one() {
+  local plusargs="$1"
+  local name log start status
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$build/logs/$name.log"
+  start=$(date +%s.%N)
+  if [ "$simulator" = verilator ]; then
+    # shellcheck disable=SC2086
+    "$binary" $plusargs "+period_ns=$period_ns" > "$log" 2>&1 || true
+  else
+    make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files.f" \
+      BENCH_PLUSARGS="$plusargs +period_ns=$period_ns" BENCH_LOG="$log" || true
+  fi
+  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    status=PASS
+  else
+    status=FAIL
+  fi
+  printf '%-20s %s %6.1f s\n' "$name" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
+}
+export -f run_one
+export simulator binary build period_ns
+
+selected=()
+for run in "${runs[@]}"; do
+  if [ -z "$only" ] || [[ "$run" == *"$only"* ]]; then
+    selected+=("$run")
+  fi
+done
+printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$build/summary.txt"
+grep -h '^FIGURE' "$build"/logs/*.log 2>/dev/null || true
+! grep -q ' FAIL ' "$build/summary.txt"
