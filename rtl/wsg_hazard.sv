@@ -13,6 +13,7 @@ module wsg_hazard #(
   input  logic             clear_busy,
   input  logic             drain_busy,
   input  logic             table_hold,
+  input  logic             table_cycle,
 
   input  logic             pre_first,
   input  logic [1:0]       pre_pairs,
@@ -149,7 +150,7 @@ module wsg_hazard #(
       cycle_class = CLASS_CLEAR;
     end else if (cause_q[1]) begin
       cycle_class = CLASS_DRAIN;
-    end else if (cause_q[0]) begin
+    end else if (cause_q[0] || table_cycle) begin
       cycle_class = CLASS_TABLE;
     end else begin
       cycle_class = CLASS_HAZARD;

@@ -67,7 +67,8 @@ module wsg_kernel #(
   input  logic             load_active,
   output logic             table_done_q,
   output logic [63:0]      table_rdata_q,
-  output logic             table_hold
+  output logic             table_hold,
+  output logic             table_cycle
 );
 
   localparam logic [1:0] SLOT_NONE  = 2'd0;
@@ -341,6 +342,10 @@ module wsg_kernel #(
   assign table_we = table_access && table_write;
   assign table_port_addr = table_access ? table_addr : read_addr;
   assign table_hold = load_active || (table_request && !access_busy_q);
+
+  // The access and its capture cycle count as table stall cycles, also when
+  // the access runs inside a stall of another cause.
+  assign table_cycle = table_access || access_q;
 
   wsg_clock_gate u_table_gate (
     .clk         (clk),

@@ -133,6 +133,7 @@ module wsg_slice #(
   logic             table_done;
   logic [63:0]      table_rdata;
   logic             table_hold;
+  logic             table_cycle;
   logic             load_active;
   logic             snapshot;
   logic [31:0]      counter_value;
@@ -199,6 +200,7 @@ module wsg_slice #(
     .clear_busy      (core_busy),
     .drain_busy      (drain_busy),
     .table_hold      (table_hold),
+    .table_cycle     (table_cycle),
     .pre_first       (pre_first),
     .pre_pairs       (pre_pairs),
     .pre_event       (pre_event),
@@ -271,7 +273,8 @@ module wsg_slice #(
     .load_active      (load_active),
     .table_done_q     (table_done),
     .table_rdata_q    (table_rdata),
-    .table_hold       (table_hold)
+    .table_hold       (table_hold),
+    .table_cycle      (table_cycle)
   );
 
   // layer lanes from west to east, with the drain beat passing through them

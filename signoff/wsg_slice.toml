@@ -1,13 +1,15 @@
 include = "signoff/wsg_slice.limits.toml"
 design = "design.json"
 
-# The flow's results folder; a frozen copy can be named with -D results=...
+# The flow's results folder and final stage; CI names the routed stage with
+# -D final=5_route, and a frozen copy can be named with -D results=...
 [vars]
 results = "build/flow/base/results/asap7/wsg_slice/base"
+final = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-def = "$results/6_final.def"
+def = "$results/$final.def"
 gds = "$results/6_final.gds"
 
 [[mode]]
@@ -114,3 +116,8 @@ scheme = "qualified"
 from = ["u_cdc.answer_rdata", "u_cdc.answer_err"]
 to = ["u_cdc.rsp_rdata", "u_cdc.rsp_err"]
 reason = "response held by the core until the request falls; the APB side loads it when the synchronized acknowledge rises"
+
+# Power from the workload's traffic, between the table load and the end.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
