@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/equiv.mk
 
 VARIANT ?= base
 FLOW_DIR := build/flow/$(VARIANT)
@@ -25,7 +26,7 @@ FLOW = $(FLOW_MAKE) \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCAN_SCRIPTS := $(wildcard flow/scan_insert.tcl flow/scan_stitch.tcl)
 
-.PHONY: all synth floorplan place cts groute route final gds views bench signoff early picture clean FORCE
+.PHONY: all synth floorplan place cts groute route final gds views bench signoff early picture ci clean FORCE
 all: final
 
 # Input sums
@@ -156,8 +157,19 @@ bench:
 early: $(RESULTS)/3_place.def
 	signoff run signoff/wsg_slice.toml -j $(THREADS) --early $<
 
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
-	signoff run signoff/wsg_slice.toml -j $(THREADS)
+# The final stage writes the netlist beside the database.
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
+
+# Sign-off: the command's whole run, then the project's own scripts; both
+# must pass.
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	signoff run signoff/wsg_slice.toml -j $(THREADS); status=$$?; \
+	scripts/own_checks.sh $(RESULTS) build/checks/final || status=1; \
+	exit $$status
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(FLOW_DIR)
