@@ -4,12 +4,12 @@ wsg_slice design review
 
 The plan was checked against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each row below
-is a case that broke the plan, with the fix now in *wsg_slice specification*
+is a case that broke the plan or the first build, with the fix now in *wsg_slice specification*
 and *wsg_slice interface*, and the test or run that covers it. Rows R1 to R13
 come from the first check of the plan and R14 to R18 from a second one. R19
-and R20 were found while the specification was written. The run names are
-those of the testbench plan in the specification, section Verification and
-sign-off.
+and R20 were found while the specification was written, and R21 to R24 by the
+first layout and sign-off runs and by the testbench. Bench runs are named by
+their ``+test`` argument (specification, section Verification and sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,9 @@ sign-off.
      - serious
      - The stall register rises and falls only on an even phase, whatever the
        cause.
-     - ``test=tables``, table reads and writes in traffic at every phase
-       offset, with the assertion that no bank is read and written at one edge
+     - ``test=table``, table reads and table loads at every offset from a
+       visibility start, and the lane's assertion that no bank is read and
+       written in one cycle, which holds in every run
    * - R2
      - The evaluator reads word 2p at edge c and a table stall rises at c. The
        head's capture register is gated at c+1, and the APB access replaces
@@ -38,7 +39,8 @@ sign-off.
      - serious
      - Each SRAM's read data is captured one cycle after its read, on a clock
        that the stall does not gate.
-     - ``test=tables``, as R1 with a table read in flight at each offset
+     - ``test=table`` as for R1, and ``test=hazard``, table reads around the
+       evaluator's reads during hazard holds
    * - R3
      - A tile close stalls the slice for about 1,300 cycles. The ingress copy
        of the stall gated the skid buffer with TREADY frozen at 1, so each
@@ -46,8 +48,9 @@ sign-off.
      - serious
      - The skid buffer's write side and TREADY flop run in each cycle, and the
        stall only holds the pop.
-     - ``test=stalls``, beats offered without a gap through hazard, drain,
-       table and post-reset stalls
+     - ``test=workload``, ``test=table`` and ``test=drain``, beats offered
+       without a gap through hazard, drain and table stalls with every
+       accepted beat checked, and ``test=core_reset`` for the post-reset clear
    * - R4
      - The drain group's clock gate took the stall, whose causes include the
        post-reset clear, so the clear's address counter stood still and
@@ -56,15 +59,17 @@ sign-off.
      - serious
      - The drain unit, its bank accesses and its east registers do not take
        the stall.
-     - ``test=drain``, a table access during a drain and 256 beats a layer,
-       and ``test=resets`` for the clear
+     - ``test=drain``, table accesses, load mode and a snapshot during a
+       four-layer drain with 256 beats a layer, and ``test=core_reset``, a reset
+       during the clear
    * - R5
      - A visibility with w first 254 touches layers 254 to 257, which left on
        an 8-bit tag as 254, 255, 0 and 1, so the combiner added them into
        layers 0 and 1.
      - serious
      - Layer numbers are 9 bits inside and on ``m_drain_layer``.
-     - ``test=drain``, w first 252 to 255 with tile close, tags checked
+     - ``test=drain``, the window across layer 255 and w first 252 to 255
+       with tile close, tags checked
    * - R6
      - The kit's model of the SRAM ORs each write into the old word. The
        post-reset clear leaves X and each read-modify-write ORs into the old
@@ -73,14 +78,14 @@ sign-off.
      - The project keeps a model of the macro (replace on write, old
        word on a read during a write, X after an edge without ``ce_in``) and
        names it in the sign-off configuration.
-     - all bench runs use it, and the netlist runs agree
+     - every bench run uses it
    * - R7
      - The last beat of tile A has u cell 26 and tile close and is dropped
        whole. Layers 10 to 13 stay resident, the first beats of tile B are
        dropped as below the base, and tile B later adds into tile A's sums.
      - serious
      - A dropped beat still performs its tile close.
-     - ``test=window``, an out-of-contract last beat followed by a tile with a
+     - ``test=drop``, an out-of-contract last beat followed by a tile with a
        lower w
    * - R8
      - ``rst_n`` falls between edges k and k+1. The synchronizer's output
@@ -89,22 +94,25 @@ sign-off.
        had the same fault.
      - moderate
      - Each ready output is its flop ANDed with the domain's internal reset.
-     - ``test=resets``, each reset in mid-traffic at several phases, with the
-       assertion that no handshake completes in reset
+     - ``test=core_reset`` and ``test=apb_reset``, each reset in mid-traffic
+       at random phases, with the bench's check that the ready output is low
+       from the second edge after the pin falls
    * - R9
      - Two retiring layers drained at one beat a cycle each sent beats of
        layer B+1 before the last beat of layer B.
      - moderate
      - Each layer's 256 beats leave back to back in address order, layers in
        ascending order, and a layer's clear overlaps the next layer's reads.
-     - ``test=drain``, beat order and ``m_drain_last``
+     - ``test=drain``, beat order, ``m_drain_last`` and no gap inside a
+       layer, checked in every run
    * - R10
      - (11,000 + 17 x 702.24) / (245 x 163) = 57.4%, below the 62% target.
        At 62% the core is 236 x 157 um, narrower than the 238.8 um that the
        columns needed.
      - moderate
-     - Width budget of 33 + 4 x 47.5 + 3 + 9 = 235 um, and the outline at
-       freeze derived as (placed cell area + 11,938 um²) / 0.62 at 3:2.
+     - Width budget of 33 + 4 x 47.5 + 3 + 9 = 235 um for the first
+       estimate, and the outline at freeze derived as (placed cell area +
+       11,938 um²) / 0.62 at 3:2 (see R21).
      - floorplan check in CI (utilization, macro places, channel widths)
    * - R11
      - The SRAM Liberty gives 2 x 1.345 pJ a cycle at 1.41 GHz plus 0.13 mW,
@@ -114,8 +122,9 @@ sign-off.
      - moderate
      - Straps sized for 4 mW a bank, and the table's clock gated open only
        for its reads and APB accesses.
-     - sign-off ir check, and the table's power from the instance report of
-       the power check
+     - sign-off's ir check, and the table's power from the instance report
+       of the power check (neither run yet, the flow's own drop analysis in
+       runs base and grid)
    * - R12
      - A clock pin at the north centre (x = 122.5 um in the earlier outline)
        falls on a north-row bank, so the clock's first buffer lands 42 um
@@ -141,8 +150,9 @@ sign-off.
        loaded only by that word's read. APB table reads are captured in a
        separate register (specification, section Kernel table and load
        mode).
-     - ``test=tables``, table reads at every phase offset and hazard stalls
-       over the evaluator's reads, coefficients checked per visibility
+     - ``test=table``, table reads at every offset from a visibility start,
+       and ``test=hazard``, table reads around the evaluator's reads while
+       every pair holds for S = 4, each drain beat checked
    * - R15
      - Reloading the table takes over 10,000 cycles of APB traffic, and the
        plan stalled only two cycles per word. About 320 visibilities were
@@ -152,9 +162,10 @@ sign-off.
      - Table writes are accepted only in load mode, which stops the head. A
        visibility whose five words were not all read when load mode began
        reads them again after it ends (interface, section Table access).
-     - ``test=load``, reloads during traffic with each visibility checked
-       against one table state, and writes outside load mode ending in
-       PSLVERR with the table unchanged
+     - ``test=load_mix``, load mode entered at each point of a visibility's
+       five table reads with each visibility checked against one table state,
+       ``test=table``, table loads in traffic, and ``test=registers``, a
+       write outside load mode ending in PSLVERR with the table unchanged
    * - R16
      - ``rst_n`` falls just before an edge while a table write is being
        loaded into the SRAM command flops. The unsynchronized assertion
@@ -166,9 +177,10 @@ sign-off.
      - Resets are synchronized in assertion and release, launched from a
        clocked flop, timed as ordinary paths, and used for the ready gating
        (interface and specification, sections Resets).
-     - ``test=resets``, each reset at each phase against the other clock,
-       at minimum length and from a random start state, and sign-off timing
-       of the reset paths
+     - ``test=core_reset``, ``test=apb_reset`` and ``test=both_reset``, each
+       reset at minimum length at random phases and at every phase of a core
+       request, and ``rst_n`` 1 to 400 ps before an edge with a table write in
+       flight, and sign-off timing of the reset paths
    * - R17
      - A visibility waits in the head during a drain, with the head's clock
        gates closed by the stall, when ``rst_n`` falls. The stall copies
@@ -178,9 +190,8 @@ sign-off.
      - serious
      - Each functional clock gate that feeds resettable flops is forced open
        while its domain is in reset (specification, section Resets).
-     - ``test=resets``, a core reset during a drain stall with a visibility
-       held in the head, from a random start state, and the four-state reset
-       simulation
+     - ``test=core_reset``, a core reset at four points of a drain with a
+       visibility held in the head, and the four-state reset simulation
    * - R18
      - After a tile close the first beat (u cell 30, w first 50) is dropped
        and the next has w first 10. Whether the dropped beat set the base
@@ -190,7 +201,7 @@ sign-off.
      - A dropped beat neither sets nor moves the window and is no hazard
        predecessor. Its tile close drains the resident layers, or none if the
        window is empty (interface, section Window, retire and drain).
-     - ``test=window``, a dropped first beat followed by a lower w, a lone
+     - ``test=drop``, a dropped first beat followed by a lower w, a lone
        dropped beat with tile close on an empty window, and a dropped beat
        between a hazard pair
    * - R19
@@ -214,6 +225,47 @@ sign-off.
        with hard placement blockages over the short rows and the gaps.
      - early sign-off tap rule in CI, and the floorplan check (keep-outs and
        pin places)
+   * - R21
+     - The routed layout at the first-estimate outline held 8,450 um² of
+       cells and taps against the 11,000 um² estimate, so the outline frozen
+       at RTL freeze is 222.10 x 147.96 um. The four stripes (4 x 47.93 um
+       with three gaps of 1.05 um) and the east column (9.15 um) then leave a
+       west column of 18.09 um, and the kernel table with its 14 um channel
+       needs 30.8 um.
+     - moderate
+     - The kernel table stands at the west end of the central band, flush
+       with the west edge, its pins facing east into the band where the
+       evaluator sits. APB and the crossing keep the west column above it,
+       ingress and the core reset synchronizer the column below the band.
+     - floorplan check in CI (utilization, macro places, keep-outs), and run
+       outline
+   * - R22
+     - The reset synchronizers' test bypass let ``rst_n`` reach every core
+       register combinationally in ``scan_mode``. The first sign-off run's
+       crossing check found ``rst_n`` arriving at 154 registers, and
+       shift-mode hold at the reset pins needed repair.
+     - moderate
+     - In ``scan_mode`` the internal resets are held inactive (synchronizer
+       output ORed with ``scan_mode``). The pins reach only the first
+       synchronizer stage in every mode.
+     - sign-off's crossing check, and ``test=registers`` (reset pins ignored
+       in scan mode)
+   * - R23
+     - A table read that reached the core during a hazard hold was done
+       inside the hold, and its cycles were counted as hazard cycles.
+       STALL_TABLE grew by 126 instead of 128 for 64 reads.
+     - minor
+     - The access cycle and its capture cycle count as table stall cycles,
+       also inside a hazard hold.
+     - ``test=hazard``, second half
+   * - R24
+     - The first sign-off run timed every scan port against both clocks (up
+       to -1.9 ns) and left three scan inputs without a port buffer.
+     - moderate
+     - Chains 0 to 14 are ``clk`` chains and chain 15 the ``pclk`` chain.
+       Each scan port is timed on its own clock in both modes, and every
+       scan port gets a buffer by the port.
+     - sign-off's slack and electrical checks
 
 The check also worked through cases that hold. Only row 7 of a visibility can
 meet row 0 of its successor, with a hold of 0, 2 or 4 cycles (all u and v

@@ -46,33 +46,33 @@ Outline and pins
 ================
 
 The core is a 3:2 rectangle with the long side east-west, frozen at RTL
-freeze from the placed area, and the die adds 1.08 um on each side for the
-pins. The first estimate is a core of 235.55 x 157.14 um in a die of
-237.71 x 159.30 um. Positions below are die coordinates at that estimate. Signals use
-M1 to M7 and the slice's grid uses M8 and M9, so the chip can route nothing
-over the slice.
+freeze from the placed area at 62% utilization, and the die adds 1.08 um on
+each side for the pins. The core is 222.10 x 147.96 um and the die
+224.26 x 150.12 um. Positions below are die coordinates from the south-west
+corner. Signals use M1 to M7 and the slice's grid uses M8 and M9, so the chip
+can route nothing over the slice.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - edge
-     - place in the first-estimate outline
+     - place
    * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[127:0]``
      - west, M4
-     - y = 45 to 157 um, above the kernel table
+     - y = 2 to 63 um, below the kernel table
    * - ``m_drain_valid``, ``m_drain_last``, ``m_drain_layer[8:0]``, ``m_drain_data[255:0]``
      - east, M4
-     - y = 44 to 115 um, between the bank rows
+     - y = 44 to 97 um, between the bank rows
    * - ``clk``, ``rst_n``
      - north, M5
-     - x = 102 to 110 um, over a channel mouth
+     - x = 88 to 96 um, over the mouth of lane 1's channel
    * - ``pclk``, ``presetn``, ``apb_*``
      - north, M5
-     - x = 2 to 33 um
+     - x = 2 to 18 um
    * - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - north, M5
-     - x = 227 to 237 um
+     - x = 214 to 223 um
    * - ``VDD``, ``VSS``
      - M9
      - straps across the block
@@ -104,9 +104,8 @@ The slice resynchronizes everything that crosses between ``clk`` and
 ``pclk``, so the chip may supply them from unrelated sources. The west and
 east stream ports are synchronous to ``clk``, and the chip's clock tree must
 balance the slice's ``clk`` pin against the sorter's and the combiner's
-registers. The slice's insertion delay is part of the Liberty arcs (we
-expect about 300 ps before the first sign-off run). In ``shift`` both clocks
-run at 200 MHz.
+registers. The slice's insertion delay is part of the Liberty arcs, and the
+README gives its measured value. In ``shift`` both clocks run at 200 MHz.
 
 Resets
 ======
@@ -163,10 +162,11 @@ Scan
 
 The slice has full scan in 16 chains from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, shifted at 200 MHz with ``scan_mode`` and ``scan_en``
-both 1. One chain holds the ``pclk`` flops and the other fifteen the ``clk``
-flops, so each chain shifts on one clock. ``scan_en`` is also the test enable
-of the slice's clock gates. In ``scan_mode`` both internal resets are held
-inactive, so the reset pins have no effect during test. ``scan_mode`` and ``scan_en`` must be 0 in functional
+both 1. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``pclk`` flops, so
+each chain shifts on one clock, and each scan port is timed on its chain's
+clock. ``scan_en`` is also the test enable of the slice's clock gates. In
+``scan_mode`` both internal resets are held inactive, so the reset pins have
+no effect during test. ``scan_mode`` and ``scan_en`` must be 0 in functional
 operation. The scan flops have only an inverting output, so a chain may invert
 from input to output. The chain lengths and order come from the stitched
 netlist.
@@ -183,18 +183,19 @@ The SRAMs dominate what is known so far. The macro's Liberty charges
 clock runs, leakage included. With the kernel table gated to about 0.7 mW,
 the sixteen banks and the table come to about 63.5 mW a slice, about 100 mA
 at 0.63 V, and about 2 W for 32 slices. These figures rest on a typical-only
-model and are estimates. The logic's share is not yet known.
+model and are estimates. The logic's share comes from the workload run's
+activity.
 
 The slice holds its static drop, from its M9 pins down to each cell and
 SRAM pin, within 3% of the supply on each rail (18.9 mV at SS). Drops in a
 hierarchy add, so the chip's grid, from its bumps down to the slice's M9
 pins, must stay within the chip's total limit less those 3%.
 
-Not yet measured
+Measured figures
 ================
 
-No figure in these notes has been measured, because the slice has not been
-synthesized yet. The outline, pin positions, cell count and area, clock
-insertion delay and skew, port timing, power, static drop and chain lengths
-will come from the sign-off run named in the README once it exists. Until then
-the numbers above are the specification's estimates and budgets.
+The figures in these notes are the specification's budgets and estimates,
+apart from the outline and pin places, which are those of the frozen
+floorplan. Measured figures (cell count and area, clock latency and skew,
+port timing, power, static drop and chain lengths) stand in the README, each
+with the run that made it.

@@ -129,7 +129,7 @@ Ports
      - in
      - 16
      -
-     - chain inputs
+     - chain inputs, chains 0 to 14 on ``clk`` and 15 on ``pclk``
    * - ``scan_out``
      - out
      - 16
@@ -147,7 +147,8 @@ A beat is transferred on a rising ``clk`` edge where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both 1. Outside reset and the post-reset clear,
 ``s_axis_tready`` falls only when the two-entry input buffer is full. The
 sorter therefore sees a stall of the slice only as back-pressure through that
-buffer.
+buffer. In a long stall up to three accepted beats wait (two in the buffer and
+one in the head's front register) before ``s_axis_tready`` falls.
 
 .. list-table:: Input beat
    :header-rows: 1
@@ -201,6 +202,9 @@ and v share them). Word 128+p holds the four layer weights of w phase p.
 Words 192 to 255 are read and written like the others and are not used. The
 table is not cleared by any reset.
 
+For each visibility the evaluator reads five words in this order: 2p and
+2p+1 of the u phase, 2p and 2p+1 of the v phase, and 128+p of the w phase.
+
 Window, retire and drain
 ------------------------
 
@@ -234,7 +238,10 @@ at address a of the layer's four banks, that is cells X = 4(a mod 8) to
 4(a mod 8)+3 of row Y = a div 8, cell X in bits 64(X mod 4)+63:64(X mod 4).
 A grid word is {Q[31:0], I[31:0]}. ``m_drain_layer`` carries L and
 ``m_drain_last`` is 1 on beat 255. A drained layer reads as zero when it is
-next used. Layers that no visibility touched drain as zeros.
+next used. Layers that no visibility touched drain as zeros. While
+``m_drain_valid`` is 0, ``m_drain_layer``, ``m_drain_last`` and
+``m_drain_data`` are 0, except in the first cycle after the core registers
+take their reset (see Resets).
 
 Every drain beat is fixed by the sequence of accepted beats and the table
 alone, whatever the stalls, APB traffic or timing. The one thing that timing
@@ -256,8 +263,10 @@ of visibility n+1, when ``v(n+1) = v(n) + 7`` and
    S = max over X in both column ranges of 2*(o(n,X) - o(n+1,X)) + 2, at least 0
 
 where ``o(m,X)`` is 1 if ``X - u(m) >= 4`` and 0 otherwise, and u(m) is the
-u cell of visibility m. S is 0, 2 or 4. Cycles in which the head waits for a
-visibility anyway count against S. For v(n+1) = v(n) + 7 the formula gives:
+u cell of visibility m. S is 0, 2 or 4. The hold is S less the cycles that
+have already passed between the last read issue of n and the first of n+1,
+stall cycles of other causes included. For v(n+1) = v(n) + 7 the formula
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +281,10 @@ visibility anyway count against S. For v(n+1) = v(n) + 7 the formula gives:
      - 0
 
 For example, with S = 4, if the head has no visibility to issue for the first
-two cycles after visibility n ends, those two cycles count as CYC_IDLE and the
-head then holds n+1 for two more cycles, which count as STALL_HAZARD.
+two cycles after the last read of n, those two cycles count as CYC_IDLE and
+the head then holds n+1 for two more cycles, which count as STALL_HAZARD. A
+two-cycle table access in the same place counts as STALL_TABLE and shortens
+the hold in the same way.
 
 Resets
 ======
@@ -289,7 +300,7 @@ resets are held inactive, whatever the pins do.
 
 ``rst_n`` alone. The core's registers are reset. A drain in progress stops
 with ``m_drain_valid`` low, and the beats not yet sent are lost. The input
-buffer empties and beats in the buffer are lost. The window becomes empty,
+buffer and the head empty, and the beats in them are lost. The window becomes empty,
 load mode ends and the counters become zero. After release the slice writes
 zero to every grid bank (256 cycles) with ``s_axis_tready`` low, then raises
 ``s_axis_tready``. The kernel table keeps its contents. On the APB side
@@ -297,10 +308,11 @@ STATUS.CORE_RESET reads 1 from reset until the clear is done, and a transfer
 that needs the core ends with PSLVERR while it is seen.
 
 ``presetn`` alone. The APB registers return to their reset values and
-``apb_pready`` is low. A core request in flight completes in the core (a
-table write may or may not be done), and its response is discarded. The core
-goes on gridding, and load mode is unchanged. After release the APB side waits
-for the core's acknowledge to fall before it sends a new request.
+``apb_pready`` is low. A core request already sent survives the reset, runs
+to its acknowledge in the core and has its response discarded, so a table
+write cut short this way may or may not be done. The core goes on gridding,
+and load mode is unchanged. After release the APB side sends nothing until
+the core's acknowledge of the earlier request has fallen.
 
 Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``presetn`` low for
 8 ``pclk`` cycles. Each clock must run while its reset is low.
@@ -328,17 +340,22 @@ just after edge r+2 (r+3 near an edge), and the post-reset clear follows with
 ``s_axis_tready`` low. ``presetn`` works the same way on ``pclk`` edges, with
 ``apb_pready`` in place of ``s_axis_tready``.
 
-A core transfer that is waiting when ``rst_n`` falls ends either normally, if
-the core answered before its reset took effect, or with PSLVERR 1. Both
-outcomes are correct.
+A core transfer that is waiting when ``rst_n`` falls ends normally if the
+core's acknowledge reaches the APB side before STATUS.CORE_RESET does, and
+otherwise with PSLVERR 1. Both outcomes are correct. A table write can
+therefore end with PSLVERR 1 although its word was written, when the core
+finished it just before its reset. The word of a table write cut by
+``rst_n`` holds either its old or its new value.
 
 APB registers
 =============
 
-Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. Unmapped
-addresses read as 0 and ignore writes, with PSLVERR 0. Writes to read-only
-registers are ignored. Byte strobes apply to CTRL, TABLE_ADDR and the two
-TABLE_WDATA registers. A register marked *core* completes only after a
+Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. Outside
+an APB reset, PSLVERR is 1 only together with PREADY. Unmapped addresses read
+as 0 and ignore writes, with PSLVERR 0. Writes to read-only registers are
+ignored, and reads of the write-only SNAPSHOT and TABLE_CMD return 0. Byte
+strobes apply to CTRL, TABLE_ADDR and the two TABLE_WDATA registers, and not
+to SNAPSHOT or TABLE_CMD. A register marked *core* completes only after a
 request to the core and its acknowledge, with PREADY low meanwhile. Such a
 transfer ends with PSLVERR 1 and no effect while STATUS.CORE_RESET is 1.
 
@@ -409,12 +426,12 @@ transfer ends with PSLVERR 1 and no effect while STATUS.CORE_RESET is 1.
      - CYC_ACTIVE
      - RO, core
      - 0
-     - cycles the head spends on gridded visibilities
+     - read-issue cycles
    * - 0x048
      - CYC_IDLE
      - RO, core
      - 0
-     - cycles with no stall and no visibility to issue
+     - cycles with no stall and no read to issue, pipeline bubbles included
    * - 0x04C
      - STALL_HAZARD
      - RO, core
@@ -450,27 +467,40 @@ STATUS has no reset value of its own. Its bits come from the core through a
 two-flop synchronizer in the ``pclk`` domain, so they follow the core two or
 three ``pclk`` edges late.
 
+CTRL reads the LOAD value of the last CTRL write that ended without PSLVERR,
+and STATUS.LOAD_ACTIVE shows whether the core is in load mode. The two can
+differ after a single reset. After ``rst_n`` alone CTRL can read 1 while
+LOAD_ACTIVE reads 0, and after ``presetn`` alone the reverse.
+
 Counters are 32 bits and wrap. Every ``clk`` cycle after the core reset ends
 adds one to exactly one of CYC_ACTIVE, CYC_IDLE and the four STALL counters,
 taking the first that applies in the order CLEAR, DRAIN, TABLE, HAZARD,
-ACTIVE, IDLE. A read of a counter returns its value at the last SNAPSHOT
-write (0 before the first). The sustained throughput figure is
-CYC_ACTIVE / VIS_GRIDDED.
+ACTIVE, IDLE. A cycle is TABLE in load mode, while a table access holds the
+head, and in the access cycle and the capture cycle after it even when a
+hazard hold already stops the head. A read of a counter returns its value at
+the last SNAPSHOT write (0 before the first). The sustained throughput figure
+is CYC_ACTIVE / VIS_GRIDDED.
 
 Examples of the classification:
 
-- A visibility issued without a stall adds 32 to CYC_ACTIVE, so the
-  throughput figure reads 32 for gridding without other cycles.
+- Each gridded visibility adds exactly 32 to CYC_ACTIVE, one for each cycle
+  in which its lanes issue a read.
+- Each drain event passes through the head as two cycles without a read,
+  counted as CYC_IDLE, and a visibility that starts after a drain can add a
+  few more.
+- A dropped beat takes two head cycles. When no visibility is issuing
+  meanwhile, they count as CYC_IDLE unless the head is stalled.
 - With the next visibility waiting, a hazard hold of S = 4 adds 4 to
   STALL_HAZARD.
-- A table read while the slice grids adds 2 to STALL_TABLE. A cycle that the read
-  waits for an even phase counts as what the head does in it.
+- A table read while the slice grids adds exactly 2 to STALL_TABLE, wherever
+  it falls. A cycle that the read waits for an even phase counts as what the
+  head does in it.
 - Each cycle in load mode adds to STALL_TABLE, unless a drain is running,
   which counts as STALL_DRAIN first.
 - A window advance that retires one layer adds about 512 to STALL_DRAIN, the
   flush before it included, and a tile close about 1,280.
-- The post-reset clear counts as STALL_CLEAR.
-- A cycle with no visibility to issue and no stall adds to CYC_IDLE.
+- The post-reset clear adds 258 to STALL_CLEAR, 256 writes and two cycles of
+  start-up.
 
 Table access
 ------------
@@ -488,11 +518,14 @@ states is not fixed, and a testbench must accept any number.
 A table write is accepted only in load mode. Outside it the transfer ends
 with PSLVERR 1 and the table is unchanged. A CTRL write with LOAD = 1 enters
 load mode. The head stops at its next even phase and stays stopped until a
-CTRL write with LOAD = 0, and the transfer ends once the head has stopped. A
-visibility whose five table words were not all read when load mode began
-reads all five again after it ends, so every visibility is gridded with
-coefficients from one table state. Drains, the post-reset clear and the
-input buffer go on in load mode.
+CTRL write with LOAD = 0. The transfer that enters load mode ends as soon as
+the head is stopped, for whatever cause, so during a drain or a hazard hold it
+needs no extra wait. LOAD = 1 written in load mode changes nothing. A CTRL
+write with ``apb_pstrb[0]`` = 0 leaves LOAD as it is, but it is still a core
+transfer that sends the current value. A visibility whose five table words
+were not all read when load mode began reads all five again after it ends, so
+every visibility is gridded with coefficients from one table state. Drains,
+the post-reset clear and the input buffer go on in load mode.
 
 Which of the visibilities accepted before load mode began use the old table
 depends on how far each had got when the head stopped. Each uses one table

@@ -19,8 +19,9 @@ Everything below assumes 4.
 
 What the ports and registers show is specified in *wsg_slice interface*. This
 document explains how the slice produces that behaviour and derives its
-floorplan, clocking and budgets. Nothing has been synthesized yet, so the
-time, area and power figures below are estimates or budgets.
+floorplan, clocking and budgets. Time and power figures below are budgets
+and estimates made before layout, unless a run is named. Measured results
+stand in the README, each with the run that made it.
 
 Data formats
 ============
@@ -93,6 +94,9 @@ Units
    * - APB
      - ``wsg_apb``
      - APB4 slave and register file in the ``pclk`` domain
+   * - request
+     - ``wsg_request``
+     - core side of the register requests: table access, load mode, snapshot and counter reads
    * - crossing
      - ``wsg_cdc_handshake``, ``wsg_sync``
      - four-phase request and acknowledge between ``pclk`` and ``clk``, two-flop synchronizers
@@ -126,10 +130,10 @@ Head and tail
 -------------
 
 The head is everything from the pop of the skid buffer up to the bank read:
-table read issue, row weights, the broadcast, weighted visibility and lane
-products. The tail is the read-modify-write behind the bank read. A stall
-freezes the head and the bank and table read enables. Four things do not take
-the stall:
+the front register and its table reads, row weights, the broadcast and the
+weighted visibility. The tail is everything behind the bank read, that is the
+lane products and the read-modify-write. A stall freezes the head and the
+bank and table read enables. Four things do not take the stall:
 
 - the skid buffer's write side and its TREADY flop, so that a stall only holds
   the pop, the buffer fills and TREADY falls,
@@ -143,41 +147,81 @@ later. The macro's output is valid only in that cycle, because any access
 replaces it and the project's model of the macro drives X after an edge
 without ``ce_in``.
 
-Read-modify-write
------------------
+Each read carries its weighted visibility and its two u taps into the tail,
+which forms the lane products beside the read. The tail therefore needs
+nothing from the head once the read has been issued.
 
-A bank read that the bank samples at edge t is written back at edge t+5. The
-five cycles are spent as follows:
+Cycle plan
+----------
+
+The evaluator turns a visibility into 32 slots, one for each read cycle, which
+move in lockstep through stages P0 to P10 on the head clock. Slot s = 4y + i
+makes the row weight of row y for lane i on its way through P0 to P3, and at
+P10 it issues read i of row y in every lane. A visibility is started in an odd
+cycle, so slot 0 is in P0, and later in P10, on an even phase.
+
+In the table, head cycles count from the cycle in which slot 0 is in P0 and
+stop in a stall. Tail cycles count from the read in cycle t and never stop.
 
 .. list-table::
    :header-rows: 1
 
-   * - edges
+   * - cycle
      - stage
-     - register placed at the end
-   * - t to t+1
-     - SRAM read (218 ps) and the short wire from the bank pins
-     - holding register in the lane's channel
-   * - t+1 to t+2
-     - channel to the lane's datapath in the central band
-     - operand register
-   * - t+2 to t+3
+     - step
+   * - before 0
+     - front register
+     - the five table words are read, one a cycle, each captured in its own
+       holding register one cycle after its read
+   * - s
+     - P0
+     - the v tap of row y and the layer weight of lane i enter the
+       multiplier from registers loaded a cycle ahead
+   * - s+1 to s+3
+     - P1 to P3
+     - half products, the full product and the rounded row weight, which is
+       strobed into lane i's broadcast register at P3 (I and Q with slot 0)
+   * - 4y+7 to 4y+9
+     - lane head
+     - weighted visibility of row y (partial products, their sum, rounding),
+       held through the row's read cycles 4y+10 to 4y+13
+   * - 7
+     - P7
+     - slot 0 loads the visibility's eight u taps into the issue side
+   * - s+8
+     - P8
+     - slot s becomes two bank addresses and two u taps
+   * - s+9
+     - P9
+     - the lanes take them into their broadcast registers, and with slot 0
+       the hazard unit decides the hold
+   * - s+10 = t
+     - P10
+     - each lane reads the bank pair of slot s (banks 0 and 1 for even s,
+       2 and 3 for odd s)
+   * - t+1
+     - tail
+     - SRAM read (218 ps) into the holding register in the lane's channel,
+       and the partial products of weighted visibility and u tap
+   * - t+2
+     - tail
+     - the old cell moves to the operand register in the central band, and
+       the lane products are summed and rounded
+   * - t+3
+     - tail
      - two saturating 32-bit adds per cell (I and Q)
-     - sum register
-   * - t+3 to t+4
-     - central band back to the channel
-     - write register beside the bank
-   * - t+4 to t+5
-     - write register to the bank pins
-     - the bank itself
+   * - t+4
+     - tail
+     - the sum moves back to the write register beside the bank
+   * - t+5
+     - tail
+     - the bank writes the cell
 
-Each cell's lane product travels with its read through the tail, so the tail
-needs nothing from the head once the read has been issued.
-
-Five is odd on purpose. Banks 0 and 1 of a slot are read at even edges and
-written at odd ones, banks 2 and 3 the reverse, so no single-port bank
-sees a read and a write at the same edge. For example, bank 0 read at edges
-100 and 102 is written at 105 and 107, between reads at 104, 106 and 108.
+A read in cycle t is thus written back in cycle t+5. Five is odd on purpose.
+Banks 0 and 1 of a slot are read in even cycles and written in odd ones,
+banks 2 and 3 the reverse, so no single-port bank sees a read and a write in
+one cycle. For example, bank 0 read in cycles 100 and 102 is written in 105
+and 107, between reads in 104, 106 and 108.
 
 The phase rule holds only while the head pauses for even numbers of
 cycles. The stall register may therefore rise and fall only on an even phase,
@@ -187,20 +231,23 @@ number of cycles. A table access waits at most one cycle for that.
 Hazard
 ------
 
-A cell written back at edge t+5 can be read again from edge t+6 on. Under the
+A cell written back in cycle t+5 can be read again from cycle t+6 on. Under the
 schedule above only row 7 of visibility n can meet row 0 of visibility n+1 in
 the same slot, when v(n+1) = v(n) + 7 and the columns overlap. Row 7 of n is
 issued in cycles 28 to 31 of n. Row 0 of n+1 would follow in cycles 32 to 35,
 which is two cycles too early for a cell that takes the same position in both
 rows. A cell that n issues in the second half of its row and n+1 in the first
 half needs two cycles more, and one issued the other way round needs none.
-The hold S is therefore 0, 2 or 4 cycles, as the
-formula in *wsg_slice interface*, section Hazard stall, gives.
+The hold S is therefore 0, 2 or 4 cycles, as the formula in *wsg_slice
+interface*, section Hazard stall, gives.
 
-The hazard unit computes S from the u and v cells of n and n+1 while n is
-still issuing, so the decision is ready before n+1 starts. Only the immediate
-predecessor matters, because a visibility takes 32 cycles. A dropped beat is
-no predecessor, since it writes nothing.
+The hazard unit computes S from the u and v cells of n and n+1 when n+1 is
+started, while n is still issuing. It also counts the cycles since the last
+read of n. When slot 0 of n+1 reaches P9, the head is held for S less that
+count, because any cycle that has already passed, stalled or not, serves the
+write-back just as well. Only the immediate predecessor matters, because a
+visibility takes 32 cycles. A dropped beat is no predecessor, since it writes
+nothing.
 
 Stall
 -----
@@ -211,19 +258,20 @@ even-phase rule. Its result is registered once, in six copies with the same
 input: one per lane, one for the kernel evaluator and one for the skid
 buffer's pop. Synthesis must keep all six, and each is placed beside its
 loads. A copy drives the clock-gate enables of its head group and the read
-enables of the banks nearby. The drain unit does not take the stall. It only
-reads a status flag saying that the head has stopped.
+enables of the banks nearby. The drain unit does not take the stall. It
+starts on a pulse from the hazard unit when a drain event reaches P9, waits
+five cycles for the tail to flush, and keeps the stall up while it runs.
 
 Broadcast
 ---------
 
-The kernel evaluator in the west column produces, for each row, the
-visibility, its eight u taps and the row weights of the four layers. These
-fan out to all four lanes, across stripes that lie between the input and the
-drain. Each lane receives them through a separate copy of the broadcast
-registers, placed where the stripe's datapath begins. The long wire therefore
-ends at a register, and the fanout inside a stripe starts fresh in the next
-cycle.
+The kernel evaluator, at the west end of the central band beside the kernel
+table, produces for each row the visibility, its u taps and the row weights
+of the four layers. These fan out to all four lanes, across stripes that lie
+between the input and the drain. Each lane receives them through a separate
+copy of the broadcast registers, placed where the stripe's datapath begins.
+The long wire therefore ends at a register, and the fanout inside a stripe
+starts fresh in the next cycle.
 
 Kernel table and load mode
 ==========================
@@ -341,9 +389,15 @@ Resets
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each
 goes through a ``wsg_reset_sync`` in its domain, two flops without a reset
 of their own, so both assertion and release are clocked. The second flop's
-output is the domain's internal reset. ASAP7's scan flops have no
-asynchronous reset, and a clocked assertion also keeps a wide reset net from
-reaching some flops an edge before others.
+output, ORed with ``scan_mode``, is the domain's internal reset. ASAP7's scan
+flops have no asynchronous reset, and a clocked assertion also keeps a wide
+reset net from reaching some flops an edge before others.
+
+In ``scan_mode`` both internal resets are therefore held inactive, and the
+pins reach only the first synchronizer stage in every mode. An earlier test
+bypass that passed the pin around the synchronizer let ``rst_n`` reach every
+core register combinationally in test, which the crossing check flagged at
+154 registers.
 
 In the ``pclk`` domain the internal reset goes straight to the synchronous
 reset of the APB logic, which is small. In the core it feeds the TREADY gate
@@ -407,11 +461,12 @@ Inside, the handshake recovers as follows:
   enough for ``pclk`` to see it. After its reset the core side takes no
   request until it has seen the request level low once, and during the clear
   it answers each request at once with an error.
-- ``presetn`` alone resets the pclk side and drops the request level. A request
-  that the core has already taken completes in the core from its copy of
-  the fields, and the core drops its acknowledge once it sees the request low.
-  After release the pclk side sends no request until it has seen the
-  acknowledge low.
+- ``presetn`` alone resets the APB registers and the pclk side's record that
+  a transfer waits for an answer, but not the request level and its
+  payload, which have no ``pclk`` reset. A request already raised runs to its
+  acknowledge, the core completes it from its copy of the fields, and the
+  answer is discarded. After release the pclk side sends no request until it
+  has seen the acknowledge low.
 - Both together reset both sides, and the core runs its clear as after
   ``rst_n`` alone.
 
@@ -443,13 +498,14 @@ Modes and scan
      - scan shift at 200 MHz on both clocks
 
 The design has full scan in 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``.
-No chain mixes ``clk`` and ``pclk`` flops. The pclk domain gets a chain of
-its own and the core domain the other fifteen, each domain cut into chains of
-equal length by place, and the stitched chain list records which is which. The reset
-synchronizer flops stay out of the chains, and in ``scan_mode`` the internal
-resets are held inactive, so shift and capture never depend on the reset
-pins. The data synchronizer flops stay out of the chains as well. Clock gates are ``wsg_clock_gate`` wrappers around an ICG cell whose
-test enable is ``scan_en``, so all gates are open during shift. The scan ports
+No chain mixes ``clk`` and ``pclk`` flops. Chains 0 to 14 hold the core
+domain and chain 15 the pclk domain, each domain cut into chains of equal
+length by place. Each scan port is timed on its chain's clock in both modes,
+and each gets a buffer by the port. The reset and data synchronizer flops
+stay out of the chains, and with the internal resets held inactive in
+``scan_mode`` (see Resets), shift and capture never depend on the reset pins.
+Clock gates are ``wsg_clock_gate`` wrappers around an ICG cell whose test
+enable is ``scan_en``, so all gates are open during shift. The scan ports
 stand in the RTL with ``scan_out`` tied low until the flow stitches the chains
 after placement.
 
@@ -981,38 +1037,39 @@ Verification and sign-off
 =========================
 
 The testbench is written from *wsg_slice interface* by someone other than the
-RTL's author. It drives the ports, checks each drain beat, APB response and
-counter against a reference model that grids the accepted beats with the
-interface's arithmetic, and carries assertions on a few internal rules. It
-runs on the project's model of the SRAM macro, which replaces a word on a
-write. The kit's model ORs the new word into the old one, so clears would not
-clear.
+RTL's author. It drives the ports and checks each drain beat, APB response
+and counter against a reference model that grids the accepted beats with the
+interface's arithmetic, and the ready outputs around each reset. The lanes'
+assertion that no bank is read and written in one cycle is active in every
+run. The testbench runs on the project's model of the SRAM macro, which
+replaces a word on a write. The kit's model ORs the new word into the old
+one, so clears would not clear.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it covers
-   * - ``test=basic``
-     - single visibilities at known cells and phases, rounding ties, saturation of row weights and cells
-   * - ``test=hazard``
-     - all u offsets for v + 7 and near it, against the hold S, with an assertion that no bank is read and written at one edge
-   * - ``test=tables``
-     - APB table reads during traffic at every phase offset, and hazard stalls over the evaluator's reads
-   * - ``test=load``
-     - table reloads during traffic, each visibility checked against one table state, writes outside load mode
-   * - ``test=stalls``
-     - beats offered without a gap through hazard, drain, table and post-reset stalls, each accepted beat gridded
-   * - ``test=drain``
-     - beat order, 256 beats a layer, ``m_drain_last``, layer tags for w first 252 to 255, table access during a drain, first-beat latency by assertion
-   * - ``test=window``
-     - out-of-contract beats, dropped beats with tile close, dropped beats between a hazard pair
-   * - ``test=resets``
-     - each reset alone and both, in mid-traffic, at minimum length, from a random start state, in each cycle of a crossing, and an access in the first cycle after each reset
-   * - ``test=registers``
-     - register map, strobes, unmapped addresses, PSLVERR cases, counter classification
    * - ``test=workload``
-     - sustained traffic, the throughput figure and the activity for power
+     - sustained traffic with table reads, hazards, drains and drops, the throughput figure and the activity for power
+   * - ``test=table``
+     - APB table reads and table loads during traffic, at every offset from a visibility start
+   * - ``test=load_mix``
+     - load mode entered at each point of a visibility's five table reads, each visibility checked against one table state
+   * - ``test=hazard``
+     - every u difference and alignment for v + 7 against the hold S, then table reads around the evaluator's reads during holds of 4
+   * - ``test=drain``
+     - saturation at both ends of the add, the window across layer 255, partial and full retires, table access, load mode and a snapshot during a drain
+   * - ``test=drop``
+     - dropped beats and the window, a dropped beat between a hazard pair, dropped beats with tile close, STATUS.DROPPED
+   * - ``test=core_reset``
+     - ``rst_n`` in mid-traffic, at every phase of a core request, during a drain with a visibility held in the head, in load mode with a full input buffer, and during the clear
+   * - ``test=apb_reset``
+     - ``presetn`` during each kind of core request, the first transfers after it, and load mode surviving it
+   * - ``test=both_reset``
+     - both resets at minimum length around a core request, and ``rst_n`` just before an edge with a table write in flight
+   * - ``test=registers``
+     - register map, strobes, unmapped and read-only addresses, PSLVERR cases, core registers during a core reset, and the reset pins in ``scan_mode``
 
 Sign-off is the installed ``signoff`` command, configured in
 ``signoff/wsg_slice.toml``, which includes the locked
