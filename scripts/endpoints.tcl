@@ -32,7 +32,11 @@ proc endpoint_paths {scene args} {
   foreach path_end [find_timing_paths {*}$args -scenes $scene -path_delay max \
                       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [$path_end pin]
-    # The next flop of a scan chain is no functional load.
+    # The next flop of a scan chain, or the chain's output port, is no
+    # functional load.
+    if {[string match "scan_out*" [get_full_name $pin]]} {
+      continue
+    }
     if {[get_property $pin lib_pin_name] eq "SI"} {
       continue
     }
