@@ -1,4 +1,5 @@
-# Layout picture of a DEF (LAYOUT_DEF) into PICTURE, with the registers of
+# Layout picture of a DEF (LAYOUT_DEF) into PICTURE (PICTURE_WIDTH pixels
+# wide), with the registers of
 # each unit in a colour of their own
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -19,5 +20,6 @@ gui::show {
         incr group
     }
     gui::fit
-    save_image -width 1600 $::env(PICTURE)
+    set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+    save_image -width $width $::env(PICTURE)
 } false

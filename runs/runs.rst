@@ -102,3 +102,38 @@ describes. Sign-off figures are in the records.
      - 8,295
      - 54,967
      - 62.0%
+   * - freeze
+     - 7865905
+     - final, signed off (record signoff-final)
+     - +12.3
+     - 0
+     - not read (sign-off +11.1)
+     - 9
+     - 0
+     - 8,325
+     - 55,125
+     - 62.1%
+
+Sign-off runs, each on a frozen copy of a flow run's results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - verdict
+     - setup at SS (ps)
+     - hold (ps)
+     - failed checks
+   * - signoff-first
+     - first-outline (b90e0b0)
+     - FAIL, logic, timing, layout and decks only
+     - -10.1
+     - -41.4
+     - structure, crossings, electrical, slack, sdc, drc, power, ir
+   * - signoff-final
+     - freeze (7865905)
+     - PASS
+     - +18.0
+     - +11.1
+     - none
