@@ -29,9 +29,9 @@ step() {
 
 mkdir -p build/ci
 
-# Function
+# Function: bench, coverage and mutants
 step function signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/signoff-function \
-  --only lock,design,bench,mutants
+  --only lock,design,bench,coverage,mutants
 step unit tests/unit/run.sh
 step reset_xcheck tests/xcheck/run.sh
 
