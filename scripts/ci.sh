@@ -36,7 +36,7 @@ step unit tests/unit/run.sh
 step reset_xcheck tests/xcheck/run.sh
 
 # Flow at full size through detailed routing
-step flow make route THREADS="$threads"
+step flow make place route THREADS="$threads"
 step floorplan env DEF=$results/3_place.def FLOW_CONFIG=flow/config.mk \
   SCAN_CHAINS=$results/scan_chains.txt \
   openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
