@@ -11,6 +11,13 @@ utilization counts cells, taps and macros over the core. A commit marked +
 is the working tree over that commit, with the changes that the run's record
 describes. Sign-off figures are in the records.
 
+Sizing. The first synthesis at LANES = 4 gave 47,210 cells (8,545
+registers; LVT 18.5%, RVT 56.7%, SLVT 24.7%), and the RTL of the freeze
+gives 49,409. Four lanes is the largest value the architecture allows and
+the nearest to the plan's 80,000, so it was kept. LANES = 2 was not
+synthesized: the RTL stops elaboration for any value but 4 (see the README's
+open points).
+
 .. list-table::
    :header-rows: 1
 
