@@ -63,13 +63,13 @@ for group in $groups; do
     floorplan_check "$placed_def" "$scan_chains" "$out/floorplan_good.log"
     for patch in macro_rotated pin_wrong_edge; do
       IN_DEF=$placed_def OUT_DEF=$out/$patch.def \
-        openroad -no_init -no_splash -exit "tests/checks/$patch.tcl" >"$out/$patch.patch.log" 2>&1 \
+        openroad -no_init -no_splash -exit "tests/cases/$patch.tcl" >"$out/$patch.patch.log" 2>&1 \
         || { fail "$patch: the patch did not apply (see $out/$patch.patch.log)"; continue; }
       floorplan_check "$out/$patch.def" "$scan_chains" "$out/$patch.log"
     done
     expect macro_rotated 'grid_bank +u_lane_1\.u_bank_2\.u_ram:' "$out/floorplan_good.log" "$out/macro_rotated.log"
     expect pin_wrong_edge 'pins_s_axis ' "$out/floorplan_good.log" "$out/pin_wrong_edge.log"
-    tclsh tests/checks/chain_mixed.tcl "$scan_chains" "$out/chain_mixed.txt"
+    tclsh tests/cases/chain_mixed.tcl "$scan_chains" "$out/chain_mixed.txt"
     floorplan_check "$placed_def" "$out/chain_mixed.txt" "$out/chain_mixed.log"
     expect chain_mixed 'scan_chain ' "$out/floorplan_good.log" "$out/chain_mixed.log"
     ;;
@@ -77,7 +77,7 @@ for group in $groups; do
     tests/xcheck/run.sh >"$out/xcheck_good.log" 2>&1
     rm -rf "$out/rtl"
     cp -r rtl "$out/rtl"
-    if patch -s -d "$out/rtl" -p1 <tests/checks/drain_no_reset.patch >"$out/xcheck_patch.log" 2>&1; then
+    if patch -s -d "$out/rtl" -p1 <tests/cases/drain_no_reset.patch >"$out/xcheck_patch.log" 2>&1; then
       RTL_DIR=$out/rtl XCHECK_DIR=$out/xcheck tests/xcheck/run.sh >"$out/xcheck_bad.log" 2>&1
       expect drain_no_reset 'reset_xcheck' "$out/xcheck_good.log" "$out/xcheck_bad.log"
     else
@@ -87,21 +87,21 @@ for group in $groups; do
   vt)
     need "$placed_def" || continue
     tclsh scripts/vt_share.tcl "$placed_def" >"$out/vt_good.log" 2>&1
-    sed -f tests/checks/all_slvt.sed "$placed_def" >"$out/all_slvt.def"
+    sed -f tests/cases/all_slvt.sed "$placed_def" >"$out/all_slvt.def"
     tclsh scripts/vt_share.tcl "$out/all_slvt.def" >"$out/vt_bad.log" 2>&1
     expect all_slvt 'slvt_share' "$out/vt_good.log" "$out/vt_bad.log"
     ;;
   timing)
     need "$netlist" "$spef" || continue
     timing_check clock_skew "$netlist" constraints/func.sdc "$out/skew_good.log"
-    tclsh tests/checks/sram_clock_at_root.tcl "$netlist" "$out/sram_clock_at_root.v"
+    tclsh tests/cases/sram_clock_at_root.tcl "$netlist" "$out/sram_clock_at_root.v"
     timing_check clock_skew "$out/sram_clock_at_root.v" constraints/func.sdc "$out/skew_bad.log"
     expect sram_clock_at_root 'clock_skew +func_ff' "$out/skew_good.log" "$out/skew_bad.log"
-    cat constraints/func.sdc tests/checks/clock_slew_limit.sdc >"$out/clock_slew_limit.sdc"
+    cat constraints/func.sdc tests/cases/clock_slew_limit.sdc >"$out/clock_slew_limit.sdc"
     timing_check clock_skew "$netlist" "$out/clock_slew_limit.sdc" "$out/slew_bad.log"
     expect clock_slew_limit 'clock_path_slew +func_ss clk' "$out/skew_good.log" "$out/slew_bad.log" optional
     timing_check endpoints "$netlist" constraints/func.sdc "$out/endpoints_good.log"
-    sed -f tests/checks/short_period.sed constraints/func.sdc >"$out/short_period.sdc"
+    sed -f tests/cases/short_period.sed constraints/func.sdc >"$out/short_period.sdc"
     timing_check endpoints "$netlist" "$out/short_period.sdc" "$out/endpoints_bad.log"
     expect short_period 'stall ' "$out/endpoints_good.log" "$out/endpoints_bad.log"
     ;;
