@@ -104,6 +104,10 @@ for group in $groups; do
     sed -f tests/cases/short_period.sed constraints/func.sdc >"$out/short_period.sdc"
     timing_check endpoints "$netlist" "$out/short_period.sdc" "$out/endpoints_bad.log"
     expect short_period 'stall ' "$out/endpoints_good.log" "$out/endpoints_bad.log"
+    timing_check sram_clock "$netlist" constraints/func.sdc "$out/sram_clock_good.log"
+    tclsh tests/cases/sram_clock_on_root.tcl "$netlist" "$out/sram_clock_on_root.v"
+    timing_check sram_clock "$out/sram_clock_on_root.v" constraints/func.sdc "$out/sram_clock_bad.log"
+    expect sram_clock_on_root 'sram_clock +u_lane_2\.u_bank_2\.u_ram:' "$out/sram_clock_good.log" "$out/sram_clock_bad.log"
     ;;
   *)
     fail "no group $group"
