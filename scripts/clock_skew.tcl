@@ -103,7 +103,6 @@ foreach clock [get_clocks *] {
 
 # Skew at every sink of clk, SRAM clock pins included
 set skew_limit 60.0
-set sram_early {15.0 25.0}
 set sram_pins {}
 foreach pin $sinks(clk) {
   if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
@@ -146,8 +145,8 @@ foreach scene [lmap scene $scenes {expr {[string match func_* $scene] ? $scene :
     set mean [expr {$register_sum / $register_count}]
     set offsets [lmap arrival $sram_arrivals($scene) {expr {$mean - $arrival}}]
     puts [format "%-4s %-22s %s: SRAM clock pins %.1f to %.1f ps before the register mean of %.1f ps\
-      (planned %.0f to %.0f)" INFO sram_clock_early $scene \
-      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean {*}$sram_early]
+      (late arrivals; sram_clock.tcl checks the lead over each SRAM's drivers)" INFO sram_clock_early $scene \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
   }
 }
 

@@ -30,8 +30,7 @@ check vt_share tclsh scripts/vt_share.tcl $results/6_final.v
 check clock_skew env "${timing_env[@]}" SDC_SHIFT=constraints/shift.sdc \
   sta -threads 2 -no_init -no_splash -exit scripts/clock_skew.tcl
 check endpoints env "${timing_env[@]}" sta -threads 2 -no_init -no_splash -exit scripts/endpoints.tcl
-check sram_clock env "${timing_env[@]}" SPEF_SS=${SIGNOFF_OUT:-build/signoff/wsg_slice}/parasitics/SS.spef \
-  SPEF_FF=${SIGNOFF_OUT:-build/signoff/wsg_slice}/parasitics/FF.spef sta -threads 2 -no_init -no_splash -exit scripts/sram_clock.tcl
+check sram_clock env "${timing_env[@]}" sta -threads 2 -no_init -no_splash -exit scripts/sram_clock.tcl
 check scan_shift scripts/scan_shift_sim $results/6_final.v $results/scan_chains.txt "$out/scan_shift"
 check reset_xcheck tests/xcheck/run.sh $results/6_final.v
 

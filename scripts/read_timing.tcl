@@ -43,11 +43,15 @@ foreach {mode sdc} $modes {
   set ::sdc_mode $mode
   read_sdc -mode $mode $sdc
 }
-read_spef -name final $::env(SPEF)
+# Each corner reads its own copy of the parasitics. Scenes that share one set
+# also share its reduced nets, which times FF with SS pin loads.
+foreach {corner tag} $corners {
+  read_spef -name $corner $::env(SPEF)
+}
 set scenes {}
 foreach {mode sdc} $modes {
   foreach {corner tag} $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef final
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $corner
     lappend scenes ${mode}_$corner
   }
 }
