@@ -759,11 +759,40 @@ Clock plan
 
 ``clk`` enters at lane 1's channel mouth. We build its tree over M5 wire
 estimates with strong buffers, and expect about 300 ps of insertion delay.
-The SRAM clock pins are disconnected before the tree is built and hung on the
-register tree afterwards, 15 to 25 ps ahead of the registers that drive their
-inputs. This buys hold margin at the SRAM inputs (see Timing budgets). Skew
-over all ``clk`` sinks, SRAM clock pins included, stays within 60 ps, so the
-registers themselves may spread by no more than about 35 ps.
+The clock pins of the sixteen grid banks are disconnected before the tree is
+built. Afterwards each bank gets a buffer of its own beside its clock pin,
+fed from the tree a level or two above the leaves, so that the bank is
+clocked a little ahead of the registers that drive its inputs. This buys
+hold margin at the bank inputs (see SRAM hold at FF). The kernel table stays
+on the tree behind its own clock gate, whose branch the tree builder
+balances against the registers, so it is clocked slightly after its drivers.
+
+An SRAM's lead is the mean clock arrival of the registers that drive its
+inputs less the arrival at its clock pin, both taken midway between early
+and late. A late SRAM clock has a negative lead. The leads must stay within
+these limits, which ``scripts/sram_clock.tcl`` checks on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - least lead at FF
+     - greatest lead at SS
+   * - grid banks (``u_lane_*.u_bank_*.u_ram``)
+     - 3 ps
+     - 35 ps
+   * - kernel table (``u_kernel.u_table.u_ram``)
+     - -25 ps
+     - 35 ps
+
+The lower limits keep hold at the SRAM inputs at FF. The upper limit comes
+from the skew over all ``clk`` sinks, SRAM clock pins included, which stays
+within 60 ps. The registers spread over about 28 ps at SS, so an SRAM that
+led its drivers by much more than 35 ps would stretch the skew past it.
+The plan first asked for every SRAM clock 15 to 25 ps ahead of its drivers.
+The routed layout showed that this window is neither needed nor met (the
+banks lead by 10 to 30 ps at SS and the table trails by 16 ps), and the
+limits above replace it, for the reasons given in SRAM hold at FF.
 
 Each head group has a ``wsg_clock_gate``, enabled by the group's stall
 copy and forced open in reset. The kernel table's clock has a separate gate,
@@ -884,8 +913,8 @@ Stage budgets
      - left (ps)
      - use, estimate (ps)
    * - read capture, bank to holding register
-     - SRAM 218 x 1.1 = 240, SRAM clock at least 15 early
-     - (709 - 21 - 10 - 40 + 15 - 240) / 1.05 = 393
+     - SRAM 218 x 1.1 = 240, SRAM clock up to 45 late
+     - (709 - 21 - 10 - 40 - 45 - 240) / 1.05 = 336
      - 60, under 20 um in the channel
    * - channel to lane datapath
      - reference stage
@@ -900,8 +929,8 @@ Stage budgets
      - 500
      - 100, up to 80 um
    * - write register to bank pins
-     - SRAM setup 50 x 1.1 = 55, SRAM clock up to 25 early
-     - (709 - 21 - 10 - 55 - 25) / 1.05 - 105 = 465
+     - SRAM setup 50 x 1.1 = 55, SRAM clock up to 35 early
+     - (709 - 21 - 10 - 55 - 35) / 1.05 - 105 = 455
      - 140, address and data select and 20 um
    * - next stall to the six copies
      - reference stage
@@ -913,7 +942,7 @@ Stage budgets
      - 180, two buffer levels and 100 um
    * - stall copy to bank read enables
      - as the write register stage
-     - 465
+     - 455
      - 220, as above with the enable gate
    * - broadcast, evaluator to a lane's copy
      - reference stage
@@ -938,38 +967,77 @@ inside a cycle.
 SRAM hold at FF
 ---------------
 
-The SRAM needs 50 ps of hold at all corners, taken with the 10% typical-only
-derate as 55 ps. The flop that drives an SRAM input sees the 5 fF pin and a
-short wire. At FF its clock-to-output is about 55 ps in RVT and 45 ps in LVT.
+The SRAM needs 50 ps of hold and 50 ps of setup at all corners. The
+constraints derate the macro's delays by 10% because it has only a typical
+view, but not its checks, so sign-off takes the Liberty figures. The flop
+that drives a bank input sees the 5 fF pin and a short wire, and most write
+data leaves its flop at QN through an inverter. At FF the tightest bank
+input of the routed layout (``u_lane_0.u_bank_2.u_ram/wd_in[52]``) adds up
+as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - term
-     - RVT (ps)
-     - LVT (ps)
-   * - earliest data at the pin, clock to output and wire, 5% early derate
-     - 54
-     - 45
-   * - SRAM hold with derate, plus 8 ps uncertainty
-     - 63
-     - 63
-   * - clock derate on unshared branches
-     - 5
-     - 5
-   * - margin with the SRAM clocked with its registers
-     - -14
-     - -23
-   * - margin with the SRAM clock 15 to 25 ps early
-     - +1 to +11
-     - -8 to +2
+     - ps
+   * - clock-to-output 43.7, inverter 21.7 and wire 1.1, 5% early derate
+     - 66.6
+   * - SRAM hold plus 8 ps uncertainty
+     - -58.0
+   * - late SRAM clock after the early driver clock
+     - -10.6
+   * - credit for the part of the tree that both share
+     - 13.7
+   * - margin
+     - 11.7
 
-Hanging the SRAM clock pins 15 to 25 ps early therefore closes most of the
-hold at the SRAM inputs, and the flow adds a hold buffer or two where the
-driver is fast. The same 15 to 25 ps come out of the write stage's setup
-budget above, which has room for them, and are added to the read-capture
-stage. They also come out of the 60 ps skew budget, which is why the
-registers may spread by only about 35 ps.
+This bank leads its drivers by 7.0 ps, and the 10.6 ps above hold the
+derate on both branches. Clocked with its drivers it would still keep about
+4 ps. Over all banks, the lead at which the first input runs out of hold
+lies between -14.6 and 2.8 ps, so a bank must lead by at least 3 ps at FF.
+The kernel table's inputs come through the address and data selects, and
+the flow's hold repair added buffers to some of them, so the table keeps
+22.6 ps although its clock trails its drivers by 6.9 ps. Its hold runs out
+at a lead of -28.4 ps, and we require at least -25 ps.
+
+An earlier SRAM clock spends the setup of the paths into the SRAM, the hold
+of its reads and the skew room above the latest register. At SS the banks
+keep 97 to 171 ps of input setup and every read at least 152 ps of hold, so
+the 60 ps skew binds first, at leads of 37 to 46 ps. The table's address
+from the request state has 56.9 ps of setup at SS, which stops its lead at
+38.7 ps. Every SRAM may therefore lead by at most 35 ps at SS. A later clock
+also spends the setup of the reads, which keep at least 327 ps at SS, so
+hold binds on that side.
+
+The plan's first estimate took the hold as 55 ps and the earliest data as
+54 ps, which asked for 15 to 25 ps of lead. The routed paths are slower
+than estimated, since the write data passes an inverter after the flop's QN.
+
+The figures come from ``scripts/sram_clock.tcl`` on the routed layout of
+commit 7865905, with the sign-off run's parasitics. They rest on the
+macro's typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - lead at FF
+     - hold at FF
+     - lowest lead at FF
+     - lead at SS
+     - highest lead at SS
+   * - grid banks
+     - 6.3 to 18.2 ps
+     - 11.7 to 25.4 ps
+     - -14.6 to 2.8 ps
+     - 10.1 to 29.5 ps
+     - 37.4 to 45.5 ps
+   * - kernel table
+     - -6.9 ps
+     - 22.6 ps
+     - -28.4 ps
+     - -15.5 ps
+     - 38.7 ps
 
 Ports
 -----
