@@ -26,7 +26,7 @@ FLOW = $(FLOW_MAKE) \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCAN_SCRIPTS := $(wildcard flow/scan_insert.tcl flow/scan_stitch.tcl)
 
-.PHONY: all synth floorplan place cts groute route final gds views bench signoff early picture ci clean FORCE
+.PHONY: all synth floorplan place cts groute route final gds views bench signoff release early picture ci clean FORCE
 all: final
 
 # Input sums
@@ -161,10 +161,18 @@ early: $(RESULTS)/3_place.def
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
 
 # Sign-off: the command's whole run, then the project's own scripts; both
-# must pass.
+# must pass. RECORD=1 also writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS = $(if $(RECORD),--record)
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
-	signoff run signoff/wsg_slice.toml -j $(THREADS); status=$$?; \
+	signoff run signoff/wsg_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	scripts/own_checks.sh $(RESULTS) build/checks/final || status=1; \
+	exit $$status
+
+# Release: the layout and the hand-off views, then sign-off under the release
+# bars and the own scripts, which include the view checks
+release: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v views
+	signoff run signoff/wsg_slice.toml -j $(THREADS) --release $(SIGNOFF_FLAGS); status=$$?; \
+	scripts/own_checks.sh $(RESULTS) build/checks/release || status=1; \
 	exit $$status
 
 # Landing checks, as CI runs them
