@@ -116,34 +116,49 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW) do-gds
 
-# Hand-off views: LEF, Liberty at SS and FF, netlist, SPEF and SDC
-# Each corner's timing model is written in a session of its own, since a
-# session with both corners loaded gives the fast view slow clock-to-output
-# times.
-views: $(VIEWS_DIR)/wsg_slice.lef $(VIEWS_DIR)/wsg_slice_ss.lib $(VIEWS_DIR)/wsg_slice_ff.lib \
-    $(VIEWS_DIR)/wsg_slice.v $(VIEWS_DIR)/wsg_slice.spef $(VIEWS_DIR)/wsg_slice.sdc
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+# Each step of flow/views.tcl runs in a session of its own. The Liberty
+# models and the LEF are committed under views/ as well, and sign-off holds
+# them to the ones built here.
+VIEW_CORNERS := ss ff
+VIEW_SDC := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wsg_slice_$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEWS_DIR)/wsg_slice.gds $(VIEWS_DIR)/wsg_slice.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wsg_slice_$(corner).lib) \
+    $(VIEWS_DIR)/wsg_slice.v $(VIEWS_DIR)/wsg_slice.spef $(VIEW_SDC)
+views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/wsg_slice_ss.lib: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
+view_step = VIEW_STEP=$(1) VIEW_DIR=$(VIEWS_DIR) RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME)
+
+# Sign-off's extraction, from the DEF
+$(VIEWS_DIR)/wsg_slice.spef: $(RESULTS)/6_final.def flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow VIEW_DIR=$(VIEWS_DIR) RESULTS_DIR=$(RESULTS) $(call pnr_script,flow/views.tcl) > $@.log 2>&1
+	$(call view_step,parasitics) openroad -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice_ff.lib: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=fast VIEW_DIR=$(VIEWS_DIR) RESULTS_DIR=$(RESULTS) $(call pnr_script,flow/views.tcl) > $@.log 2>&1
+$(VIEWS_DIR)/wsg_slice_%.lib: $(RESULTS)/6_final.odb $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,model) VIEW_CORNER=$* $(call pnr_script,flow/views.tcl) > $@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice.lef: $(VIEWS_DIR)/wsg_slice_ss.lib
+$(VIEWS_DIR)/wsg_slice.lef: $(VIEWS_DIR)/wsg_slice_ss.lib ;
 
-$(VIEWS_DIR)/wsg_slice.v: $(RESULTS)/6_final.odb
-	@mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.v $@
+# Plain constraints of each mode and corner, timed as sign-off times them
+$(VIEWS_DIR)/wsg_slice_func_%.sdc: $(RESULTS)/6_final.v $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,constraints) VIEW_MODE=func VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice.spef: $(RESULTS)/6_final.odb
-	@mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.spef $@
+$(VIEWS_DIR)/wsg_slice_shift_%.sdc: $(RESULTS)/6_final.v $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/shift.sdc
+	$(call view_step,constraints) VIEW_MODE=shift VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice.sdc: constraints/func.sdc
+$(VIEWS_DIR)/wsg_slice.v: $(RESULTS)/6_final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+$(VIEWS_DIR)/wsg_slice.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The views against the routed slice: each Liberty model and plain SDC timed
+# at the ports against flat timing, and the LEF against the DEF
+.PHONY: check-views
+check-views: $(VIEW_FILES)
+	scripts/check_views.sh
 
 # Pictures of the latest layout stage
 LATEST_DEF = $(lastword $(sort $(wildcard $(RESULTS)/[2-6]_*.def)))
