@@ -32,6 +32,7 @@ check clock_skew env "${timing_env[@]}" SDC_SHIFT=constraints/shift.sdc \
 check endpoints env "${timing_env[@]}" sta -threads 2 -no_init -no_splash -exit scripts/endpoints.tcl
 check scan_shift scripts/scan_shift_sim $results/6_final.v $results/scan_chains.txt "$out/scan_shift"
 check reset_xcheck tests/xcheck/run.sh $results/6_final.v
+check views env RESULTS=$results OUT=$out/views scripts/check_views.sh
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

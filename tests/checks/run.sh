@@ -1,7 +1,7 @@
 #!/bin/sh
 # Runs each of the project's own checks on the real design and on a copy with
 # one fault. The good run must not fail the item and the faulty one must.
-# Arguments pick the groups (floorplan xcheck vt timing), all by default.
+# Arguments pick the groups (floorplan xcheck vt timing views), all by default.
 
 cd "$(dirname "$0")/../.." || exit 1
 
@@ -13,7 +13,8 @@ spef=${SPEF:-$results/6_final.spef}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=build/checks/bad
 mkdir -p "$out"
-groups=${*:-floorplan xcheck vt timing}
+views=${VIEWS_DIR:-build/flow/base/views}
+groups=${*:-floorplan xcheck vt timing views}
 passed=0
 failed=0
 
@@ -49,6 +50,15 @@ need() {
 floorplan_check() {
   DEF=$1 SCAN_CHAINS=$2 FLOW_CONFIG=flow/config.mk \
     openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl >"$3" 2>&1
+}
+
+# A copy of the views folder, each view a link to the real one
+views_copy() {
+  rm -rf "$1"
+  mkdir -p "$1"
+  for file in "$views"/*; do
+    ln -s "$(realpath "$file")" "$1/"
+  done
 }
 
 timing_check() {
@@ -104,6 +114,29 @@ for group in $groups; do
     sed -f tests/cases/short_period.sed constraints/func.sdc >"$out/short_period.sdc"
     timing_check endpoints "$netlist" "$out/short_period.sdc" "$out/endpoints_bad.log"
     expect short_period 'stall ' "$out/endpoints_good.log" "$out/endpoints_bad.log"
+    ;;
+  views)
+    need "$views/wsg_slice_ss.lib" "$views/wsg_slice.lef" "$views/wsg_slice_func_ss.sdc" || continue
+    OUT=$out/views_good scripts/check_views.sh >"$out/views_good.log" 2>&1
+    views_copy "$out/driver_in_model"
+    rm "$out/driver_in_model/wsg_slice_ss.lib"
+    tclsh tests/cases/driver_in_model.tcl "$views/wsg_slice_ss.lib" "$out/driver_in_model/wsg_slice_ss.lib"
+    VIEWS_DIR=$out/driver_in_model OUT=$out/driver_in_model.run FLAT_TABLES=$out/views_good \
+      scripts/check_views.sh liberty >"$out/driver_in_model.log" 2>&1
+    expect driver_in_model 'liberty_ss ' "$out/views_good.log" "$out/driver_in_model.log"
+    views_copy "$out/sdc_unresolved"
+    rm "$out/sdc_unresolved/wsg_slice_func_ss.sdc"
+    sed -f tests/cases/sdc_unresolved.sed "$views/wsg_slice_func_ss.sdc" >"$out/sdc_unresolved/wsg_slice_func_ss.sdc"
+    VIEWS_DIR=$out/sdc_unresolved OUT=$out/sdc_unresolved.run FLAT_TABLES=$out/views_good \
+      scripts/check_views.sh sdc >"$out/sdc_unresolved.log" 2>&1
+    expect sdc_unresolved 'sdc_func_ss ' "$out/views_good.log" "$out/sdc_unresolved.log"
+    for fault in lef_pin_layer:lef_pins lef_supply_layer:lef_supply; do
+      views_copy "$out/${fault%%:*}"
+      rm "$out/${fault%%:*}/wsg_slice.lef"
+      sed -f "tests/cases/${fault%%:*}.sed" "$views/wsg_slice.lef" >"$out/${fault%%:*}/wsg_slice.lef"
+      VIEWS_DIR=$out/${fault%%:*} OUT=$out/${fault%%:*}.run scripts/check_views.sh lef >"$out/${fault%%:*}.log" 2>&1
+      expect "${fault%%:*}" "${fault#*:} " "$out/views_good.log" "$out/${fault%%:*}.log"
+    done
     ;;
   *)
     fail "no group $group"
