@@ -117,6 +117,16 @@ from = ["u_cdc.answer_rdata", "u_cdc.answer_err"]
 to = ["u_cdc.rsp_rdata", "u_cdc.rsp_err"]
 reason = "response held by the core until the request falls; the APB side loads it when the synchronized acknowledge rises"
 
+# Hand-off views, committed for chip integration and built again by make
+# views from the layout.
+[[rebuilt]]
+committed = "views/wsg_slice.lef"
+built = "build/flow/base/views/wsg_slice.lef"
+
+[[rebuilt]]
+committed = "views/wsg_slice_*.lib"
+built = "build/flow/base/views/wsg_slice_*.lib"
+
 # Power from the workload's traffic, between the table load and the end.
 [power]
 from_ns = "traffic_start_ns"
