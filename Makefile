@@ -176,9 +176,10 @@ early: $(RESULTS)/3_place.def
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
 
 # Sign-off: the command's whole run, then the project's own scripts; both
-# must pass. RECORD=1 also writes the run's figures to runs/signoff.csv.
+# must pass. The views are built first, since sign-off holds the committed
+# ones to them. RECORD=1 also writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v views
 	signoff run signoff/wsg_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	scripts/own_checks.sh $(RESULTS) build/checks/final || status=1; \
 	exit $$status
