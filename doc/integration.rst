@@ -11,36 +11,174 @@ behind it in *wsg_slice specification*.
 Views
 =====
 
+``make views`` builds every view from the routed layout into
+``build/flow/base/views/``. The LEF and the two Liberty models are also
+committed under ``views/``, and sign-off checks that they equal the ones
+that make builds. The GDS, netlist, SPEF and SDC are built only.
+
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
+     - corner and mode
      - contents
    * - GDS
+     - ``wsg_slice.gds``
+     - all
      - the full layout, the SRAM macros merged in
    * - LEF
-     - outline, signal pins on M4 and M5, supply pins on M9, obstructions on M1 to M9
-   * - Liberty, SS
-     - 0.63 V, 100 C, for setup at the chip
-   * - Liberty, FF
-     - for hold at the chip
+     - ``wsg_slice.lef``
+     - all
+     - 224.262 x 150.120 um, signal pins on M4 (west and east) and M5
+       (north), 20 ``VDD`` and 21 ``VSS`` straps on M9, obstructions over
+       the whole die on M1 to M9
+   * - Liberty
+     - ``wsg_slice_ss.lib``
+     - SS (0.63 V, 100 C), ``func``
+     - one cell, for setup and hold at SS
+   * - Liberty
+     - ``wsg_slice_ff.lib``
+     - FF (0.77 V, 0 C), ``func``
+     - one cell, for hold at FF
    * - netlist
-     - the routed Verilog netlist with the scan chains stitched
+     - ``wsg_slice.v``
+     - all
+     - the routed netlist with the scan chains stitched, without fill and
+       tap cells
    * - SPEF
-     - parasitics of the routed slice, for flat timing at the chip
+     - ``wsg_slice.spef``
+     - SS and FF
+     - the routed slice's parasitics, extracted as sign-off extracts them
    * - SDC
-     - the slice's constraints, modes ``func`` and ``shift``
+     - ``wsg_slice_func_ss.sdc``, ``wsg_slice_func_ff.sdc``,
+       ``wsg_slice_shift_ss.sdc``, ``wsg_slice_shift_ff.sdc``
+     - one file for each mode and corner
+     - plain constraints with every budget as a number
 
-The repository's Makefile builds all six from a clean checkout. The
-Liberty views are written one corner at a time and without driving cells on
-the ports, so the chip's drivers are timed at the chip. Both Liberty
-views rest on an SRAM model that has only a typical view, so their arcs
-through the SRAMs carry sign-off's 10% derate. There is no typical-corner
-Liberty.
+ASAP7 has a single set of extraction rules, so one SPEF serves both the
+slow corner (maximum RC) and the fast one (minimum RC). There is no typical
+Liberty and no timing model of scan shift. Shift timing at the chip uses
+the netlist, the SPEF and the shift SDC.
 
-For simulation at the chip, use the SRAM model that the repository keeps for
-``fakeram_256x64``. The kit's model ORs each write into the old word, so
-the slice's clears and sums would go wrong.
+Constraints
+===========
+
+The slice's port budgets count from the mean clock arrival at its port
+registers. The hand-off SDC writes each budget as a plain number against
+the clock edge at the slice's own ``clk`` or ``pclk`` pin. Each file adds
+the clock arrival at one reference register, the port register nearest the
+mean, to every input delay and subtracts it from every output delay. The
+late arrival is used for ``-max`` delays and the early one for ``-min``
+delays, both with the 5% OCV derates. The header of each file names its
+reference registers and their arrivals. The arrivals change with the
+corner, so each mode has one file for each corner, and each file goes with
+the Liberty model of the same corner. On the layout of commit 7865905 the
+arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS late
+     - SS early
+     - FF late
+     - FF early
+   * - ``clk``
+     - ``func``
+     - 225.75 ps
+     - 192.53 ps
+     - 134.04 ps
+     - 114.61 ps
+   * - ``clk``
+     - ``shift``
+     - 227.55 ps
+     - 193.58 ps
+     - 135.44 ps
+     - 116.62 ps
+   * - ``pclk``
+     - both
+     - 83.81 ps
+     - 69.30 ps
+     - 48.94 ps
+     - 41.10 ps
+
+For example, the 320 ps input budget of ``s_axis_tvalid`` reads
+``set_input_delay 545.7521 -max`` in ``wsg_slice_func_ss.sdc``, and the
+320 ps output budget of ``s_axis_tready`` reads ``set_output_delay 94.2479
+-max``. The driving cells and loads are the slice's own (a
+``BUFx4_ASAP7_75t_R`` on every input, 3 fF on each output and 6 fF on the
+drain outputs). When the netlist and SPEF are timed flat with a plain file,
+every port gets the same setup and hold slack as with the slice's own
+constraints, within 0.001 ps.
+
+Timing models
+=============
+
+Each Liberty model holds one cell, ``wsg_slice``, in mode ``func``, so
+``scan_mode`` and ``scan_en`` must be 0. Each corner is written in a
+session of its own, from that corner's libraries and sign-off's
+parasitics. The driving cells on the inputs are left out, so the chip's own
+drivers are timed at the chip. The arcs are tables over input transition
+and load, and they hold the slice's clock insertion delay. The
+clock-to-output arcs carry no OCV derate, so the chip must apply its own 5%
+cell derate to the slice as to any other cell. The setup and hold arcs
+already contain the slice's derates.
+
+``scripts/check_views.sh`` times each model with the SDC of its corner and
+compares every port's setup and hold slack with flat timing of the routed
+netlist on the SPEF. It fails where a port differs by more than 1 ps or by
+1% of its clock period, whichever is larger (7.09 ps on ``clk``). On the
+layout of commit 7865905 the largest differences were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``s_axis_*``
+     - -1.1 to +0.9 ps
+     - -6.7 to +1.4 ps
+     - -1.0 to +0.8 ps
+     - -1.4 to +1.1 ps
+   * - ``m_drain_*``
+     - -1.6 to -1.3 ps
+     - +0.6 to +0.9 ps
+     - -1.4 to -1.2 ps
+     - +0.6 to +0.7 ps
+   * - ``apb_*``
+     - -0.7 to +0.3 ps
+     - -0.4 to +0.3 ps
+     - -0.6 to +0.2 ps
+     - -0.3 to +0.2 ps
+   * - ``scan_in``, ``scan_out``
+     - -5.3 to +0.5 ps
+     - -0.9 to +4.3 ps
+     - -3.2 to +0.7 ps
+     - -0.9 to +2.7 ps
+
+The models do not cover the reset pins. The slice's constraints bound each
+reset pin by one period from the pin to the first stage of its
+synchronizer, with the clock latency ignored, and a Liberty check arc can't
+leave the latency out. The models therefore give ``rst_n`` 168 ps more
+setup slack than flat timing at SS (105 ps more at FF), and ``presetn``
+64 ps more (39 ps at FF). At the chip, either time the reset pins on the
+netlist or subtract these figures from their slack.
+
+Simulation models
+=================
+
+The RTL instantiates ``fakeram_256x64`` for the 17 SRAMs and
+``ICGx2_ASAP7_75t_R`` for the clock gates, and the netlist keeps both. For
+simulation at the chip, use the repository's models
+``tb/models/fakeram_256x64.sv`` and ``tb/models/ICGx2_ASAP7_75t_R.sv``. The
+kit's SRAM model ORs each write into the old word, so with it the slice's
+clears and saturating sums would go wrong. Sign-off's own simulations use
+the same SRAM model.
 
 Outline and pins
 ================
@@ -171,25 +309,24 @@ operation. The scan flops have only an inverting output, so a chain may invert
 from input to output. The chain lengths and order come from the stitched
 netlist.
 
-Power
-=====
+Power and static drop
+=====================
 
-Each slice has its supply pins on M9, and the chip must connect its grid to
-all M9 straps of the slice, since sign-off feeds the slice's grid over all of
-them.
+The slice has its supply pins on M9. The chip must connect its grid to all
+of the slice's M9 straps, because sign-off feeds the slice over all of
+them. In run signoff-final the static drop at SS, from those straps down to
+every cell and SRAM pin, was 0.73% on ``VDD`` (4.63 mV) and 0.76% on
+``VSS`` (4.78 mV). Drops in a hierarchy add. To keep within 3% per rail,
+the chip's grid may therefore take at most 2.24% of the supply (14.1 mV at
+0.63 V) on each rail, from its bumps to the slice's M9 straps.
 
-The SRAMs dominate what is known so far. The macro's Liberty charges
-1.345 pJ on each clock edge, so a grid bank draws about 3.9 mW whenever its
-clock runs, leakage included. With the kernel table gated to about 0.7 mW,
-the sixteen banks and the table come to about 63.5 mW a slice, about 100 mA
-at 0.63 V, and about 2 W for 32 slices. These figures rest on a typical-only
-model and are estimates. The logic's share comes from the workload run's
-activity.
-
-The slice holds its static drop, from its M9 pins down to each cell and
-SRAM pin, within 3% of the supply on each rail (18.9 mV at SS). Drops in a
-hierarchy add, so the chip's grid, from its bumps down to the slice's M9
-pins, must stay within the chip's total limit less those 3%.
+The SRAM macro has only a typical view. Sign-off times the SRAMs at SS and
+FF from that view with a 10% derate, and takes their power from it. The
+slice's power (85.5 mW at SS in run signoff-final, 63.6 mW of it in the
+SRAMs) and the static drop above are therefore estimates. No path from a
+port or to a port passes through an SRAM, so the Liberty models' arcs do
+not depend on the SRAM's view. The slice's internal timing, which sign-off
+passed, does.
 
 Measured figures
 ================
