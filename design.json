@@ -47,6 +47,7 @@
     "files": [
       "model/wsg_ref_pkg.sv",
       "tb/models/ICGx2_ASAP7_75t_R.sv",
+      "tb/wsg_slice_checks.sv",
       "tb/wsg_slice_tb.sv"
     ],
     "inc": [],

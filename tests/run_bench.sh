@@ -5,22 +5,29 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<'TEXT'
-usage: tests/run_bench.sh [--sim] [--model] [--only TEST] [--jobs N]
+usage: tests/run_bench.sh [--sim] [--model] [--quick] [--errors N] [--only TEST] [--jobs N]
   --sim        run in the four-state simulator named in tools/ instead of Verilator
   --model      cross-check the reference model against its Python twin first
+  --quick      build without C++ optimization, about five times faster to build
+  --errors N   let a Verilator run go on to N failed checks instead of stopping at the first
   --only TEST  run only the runs whose plusargs contain TEST
   --jobs N     runs side by side (default 3)
+BENCH_BUILD names the build folder (default build/tb).
 TEXT
 }
 
 simulator=verilator
 model_check=0
+quick=0
+error_limit=""
 only=""
 jobs=3
 while [ $# -gt 0 ]; do
   case "$1" in
     --sim) simulator=four_state ;;
     --model) model_check=1 ;;
+    --quick) quick=1 ;;
+    --errors) error_limit="+verilator+error+limit+$2"; shift ;;
     --only) only="$2"; shift ;;
     --jobs) jobs="$2"; shift ;;
     -h|--help) usage; exit 0 ;;
@@ -42,8 +49,8 @@ runs=(
   "+test=registers"
 )
 period_ns=0.709
-build=build/tb
-files=(model/wsg_ref_pkg.sv rtl/*.sv tb/models/*.sv tb/wsg_slice_tb.sv)
+build=${BENCH_BUILD:-build/tb}
+files=(model/wsg_ref_pkg.sv rtl/*.sv tb/models/*.sv tb/wsg_slice_checks.sv tb/wsg_slice_tb.sv)
 mkdir -p "$build/logs"
 
 # Reference model against its twin
@@ -63,15 +70,25 @@ fi
 
 # Build
 if [ "$simulator" = verilator ]; then
-  binary="$build/verilator/bench"
-  newest=$(ls -t "${files[@]}" | head -1)
-  if [ ! -x "$binary" ] || [ "$newest" -nt "$binary" ]; then
+  objects="$build/verilator"
+  optimize=()
+  if [ "$quick" = 1 ]; then
+    objects="$build/verilator_quick"
+    optimize=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+  fi
+  binary="$objects/bench"
+
+  # Rebuild when the sources differ in content, since copies of the tree need
+  # not keep their dates.
+  sources=$({ printf '%s\n' "${files[@]}"; cat "${files[@]}"; } | sha256sum)
+  if [ ! -x "$binary" ] || [ "$sources" != "$(cat "$objects/sources.sum" 2>/dev/null)" ]; then
     echo "building the testbench in Verilator"
-    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      --top-module wsg_slice_tb --Mdir "$build/verilator" "${files[@]}" -o bench > "$build/verilator.log" 2>&1 || {
+    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "${optimize[@]}" \
+      --top-module wsg_slice_tb --Mdir "$objects" "${files[@]}" -o bench > "$build/verilator.log" 2>&1 || {
       tail -20 "$build/verilator.log"
       exit 1
     }
+    echo "$sources" > "$objects/sources.sum"
   fi
 else
   printf '%s\n' "${files[@]}" > "$build/files.f"
@@ -86,20 +103,27 @@ run_one() {
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    "$binary" $plusargs "+period_ns=$period_ns" > "$log" 2>&1 || true
+    "$binary" $plusargs $error_limit "+period_ns=$period_ns" > "$log" 2>&1 || true
   else
     make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files.f" \
       BENCH_PLUSARGS="$plusargs +period_ns=$period_ns" BENCH_LOG="$log" || true
   fi
-  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -Eq 'BENCH FAIL|%Error' "$log"; then
     status=PASS
   else
     status=FAIL
   fi
   printf '%-20s %s %6.1f s\n' "$name" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
+
+  # each kind of failure once, numbers aside
+  if [ "$status" = FAIL ]; then
+    grep -E '%Error|^ERROR' "$log" | grep -v 'Verilog \$stop' \
+      | awk '{ kind = $0; sub(/^\[[0-9]+\] /, "", kind); gsub(/[0-9]+/, "N", kind); if (!seen[kind]++) print "  " $0 }' \
+      | head -n 12 | cut -c 1-300
+  fi
 }
 export -f run_one
-export simulator binary build period_ns
+export simulator binary build period_ns error_limit
 
 selected=()
 for run in "${runs[@]}"; do
