@@ -121,3 +121,30 @@ reason = "response held by the core until the request falls; the APB side loads 
 [power]
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Latency checks of the testbench at the SRAM pins and the east port, each seen
+# failing on a planted fault. The runs go on past the first failed check, since
+# the lanes' own assertion or another check can fire in the same cycle.
+[[fault]]
+name = "lane_write_back_late"
+patch = "tests/cases/lane_write_back_late.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
+says = "without a read 5 cycles before or a drain read 256 cycles before"
+
+[[fault]]
+name = "lane_write_back_late_seen_as_drain"
+patch = "tests/cases/lane_write_back_late.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
+says = "drain read at the bank pins with no beat at the port"
+
+[[fault]]
+name = "lane_write_back_address"
+patch = "tests/cases/lane_write_back_address.patch"
+command = "tests/run_bench.sh --quick --errors 100000 --only test=drain"
+says = "neither written back 5 cycles later nor cleared 256 cycles later"
+
+[[fault]]
+name = "drain_east_late"
+patch = "tests/cases/drain_east_late.patch"
+command = "tests/run_bench.sh --quick --only test=drain"
+says = "first drain beat at the port 4 cycles after the first drain read at the bank pins"
