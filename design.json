@@ -56,6 +56,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=stress",
       "+test=table",
       "+test=load_mix",
       "+test=hazard",

@@ -117,10 +117,12 @@ from = ["u_cdc.answer_rdata", "u_cdc.answer_err"]
 to = ["u_cdc.rsp_rdata", "u_cdc.rsp_err"]
 reason = "response held by the core until the request falls; the APB side loads it when the synchronized acknowledge rises"
 
-# Power from the workload's traffic, between the table load and the end.
+# Power from the sustained run's counter window, which starts after the table
+# load and ends with the last tile's drain.
 [power]
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # Latency checks of the testbench at the SRAM pins and the east port, each seen
 # failing on a planted fault. The runs go on past the first failed check, since

@@ -38,6 +38,7 @@ done
 
 runs=(
   "+test=workload"
+  "+test=stress"
   "+test=table"
   "+test=load_mix"
   "+test=hazard"
