@@ -150,3 +150,9 @@ name = "drain_east_late"
 patch = "tests/cases/drain_east_late.patch"
 command = "tests/run_bench.sh --quick --only test=drain"
 says = "first drain beat at the port 4 cycles after the first drain read at the bank pins"
+
+[[fault]]
+name = "drain_no_read"
+patch = "tests/cases/drain_no_read.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
+says = "drain beat at the port with no drain read at the bank pins"
