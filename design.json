@@ -47,6 +47,7 @@
     "files": [
       "model/wsg_ref_pkg.sv",
       "tb/models/ICGx2_ASAP7_75t_R.sv",
+      "tb/wsg_slice_checks.sv",
       "tb/wsg_slice_tb.sv"
     ],
     "inc": [],
@@ -55,6 +56,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=stress",
       "+test=table",
       "+test=load_mix",
       "+test=hazard",
