@@ -379,4 +379,17 @@ module wsg_lane (
     end
   end
 
+  // Each tail read is written back to its bank and address exactly five cycles
+  // later, and no write-back comes without that read. A reset is at least 16
+  // cycles long, so a lane out of reset now and five cycles ago was out of it
+  // in between.
+  for (genvar b = 0; b < 4; b++) begin : g_write_back_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, 5) |-> (write_valid_q[b] == $past(bank_read[b], 5)))
+      else $error("lane bank %0d: write-back not exactly five cycles after its read", b);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, 5) && write_valid_q[b] |-> (bank_addr[b] == $past(bank_addr[b], 5)))
+      else $error("lane bank %0d: write-back to another address than its read", b);
+  end
+
 endmodule
