@@ -158,8 +158,22 @@ says = "neither written back 5 cycles later nor cleared 256 cycles later"
 [[fault]]
 name = "drain_east_late"
 patch = "tests/cases/drain_east_late.patch"
-command = "tests/run_bench.sh --quick --only test=drain"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
 says = "first drain beat at the port 4 cycles after the first drain read at the bank pins"
+
+# The same two register stages against the lanes' and the drain unit's own
+# latency assertions in the RTL.
+[[fault]]
+name = "lane_write_back_late_rtl_assertion"
+patch = "tests/cases/lane_write_back_late.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
+says = "write-back not exactly five cycles after its read"
+
+[[fault]]
+name = "drain_east_late_rtl_assertion"
+patch = "tests/cases/drain_east_late.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
+says = "first drain beat not three cycles after the drain's first bank read"
 
 [[fault]]
 name = "drain_no_read"
