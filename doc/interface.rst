@@ -248,8 +248,11 @@ alone, whatever the stalls, APB traffic or timing. The one thing that timing
 decides is which table state a visibility in flight at the start of load mode
 uses (see Table access).
 
-The first beat of a drain leaves at most 6 cycles after the drain's first
-bank read. One retiring layer holds the head for about 512 cycles and a tile
+The first beat of a drain leaves exactly 3 cycles after the drain's first
+bank read, within the 6 cycles that the tile combiner allows. The drain
+starts with that read, which comes 6 cycles after the hazard unit's drain
+command, 5 of them for the tail's flush, so the first beat leaves 9 cycles
+after the command. One retiring layer holds the head for about 512 cycles and a tile
 close for about 1,280.
 
 Hazard stall
@@ -315,7 +318,10 @@ and load mode is unchanged. After release the APB side sends nothing until
 the core's acknowledge of the earlier request has fallen.
 
 Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``presetn`` low for
-8 ``pclk`` cycles. Each clock must run while its reset is low.
+8 ``pclk`` cycles. Each clock must run while its reset is low. ``pclk`` must
+also run while ``rst_n`` is low and through the post-reset clear, at least
+until STATUS.CORE_RESET has read 1, because a core transfer waiting on a core
+reset that the APB side never sees does not end.
 
 For example, let ``rst_n`` fall between edges 0 and 1, away from edge 1:
 
@@ -345,7 +351,28 @@ core's acknowledge reaches the APB side before STATUS.CORE_RESET does, and
 otherwise with PSLVERR 1. Both outcomes are correct. A table write can
 therefore end with PSLVERR 1 although its word was written, when the core
 finished it just before its reset. The word of a table write cut by
-``rst_n`` holds either its old or its new value.
+``rst_n`` holds either its old or its new value, and the new one whenever
+the write ended with PSLVERR 0.
+
+A core transfer whose setup phase comes after ``rst_n`` has taken effect ends
+with PSLVERR 1 and no effect until STATUS.CORE_RESET reads 0 again. This also
+holds for a transfer that starts in the first ``pclk`` cycle after a
+minimum-length ``rst_n`` rises, while STATUS.CORE_RESET may still read 0,
+because the transfer reaches the core only after the flag is seen. Local
+registers answer as usual throughout.
+
+A table read that ends with PSLVERR leaves TABLE_RDATA unchanged. A counter
+read that ends normally returns the snapshot taken before the reset.
+``rst_n`` clears the snapshot with the counters, so every counter reads 0
+until the first SNAPSHOT write after the clear. A SNAPSHOT or CTRL write cut
+by ``rst_n`` leaves no trace in the core after the clear, whichever way the
+transfer ended.
+
+With both resets at their minimum lengths, a core transfer in flight is
+abandoned by the master or ends with PSLVERR, a cut table write leaves its
+word with the old or the new value, and the APB registers read their reset
+values. The first core transfer after ``presetn`` is released ends with
+PSLVERR while the post-reset clear runs.
 
 APB registers
 =============
