@@ -8,7 +8,8 @@ is a case that broke the plan or the first build, with the fix now in *wsg_slice
 and *wsg_slice interface*, and the test or run that covers it. Rows R1 to R13
 come from the first check of the plan and R14 to R18 from a second one. R19
 and R20 were found while the specification was written, and R21 to R24 by the
-first layout and sign-off runs and by the testbench. Bench runs are named by
+first layout and sign-off runs and by the testbench. R25 to R32 come from a
+reading of the signed-off work before release. Bench runs are named by
 their ``+test`` argument (specification, section Verification and sign-off).
 
 .. list-table::
@@ -266,6 +267,76 @@ their ``+test`` argument (specification, section Verification and sign-off).
        Each scan port is timed on its own clock in both modes, and every
        scan port gets a buffer by the port.
      - sign-off's slack and electrical checks
+   * - R25
+     - The passing sign-off run judged the layout of one commit with the
+       testbench of a later one, and the bench changed again after it, so no
+       single commit had passed whole.
+     - serious
+     - ``make release`` (and ``make signoff``) rebuild the layout from a
+       clean checkout and judge it with that checkout's bench and scripts.
+     - sign-off run of commit 79bcb63 (``runs/signoff-record.rst``) and
+       the release run (``runs/signoff-release.rst``)
+   * - R26
+     - The static drop was judged with each SRAM at its Liberty power, about
+       3.9 mW a bank and 0.3 mW for the clock-gated table, below the 1 mW
+       that the requirements take for the table.
+     - moderate
+     - Sign-off adds 0.7 mW to every SRAM instance; the README gives the
+       power with and without it.
+     - sign-off ir in the release run, per rail
+   * - R27
+     - Neither fixed latency had a check. A write-back one register late or
+       a drain beat one register late passed every bench run on data alone.
+     - serious
+     - RTL assertions in the lanes and the drain unit, and the same rules at
+       the SRAM model's pins and the east port, which also run on the
+       netlists. The drain starts with its first bank read, 6 cycles after
+       the hazard unit's command; its first beat leaves 3 cycles later.
+     - every bench run; sign-off's fault runs with one extra register stage
+       in the write-back and in the east path
+   * - R28
+     - The workload run closed a tile every dozen beats and loaded the
+       table inside its counters' window (8,142 of about 29,600 cycles), so
+       its stall shares said nothing of sustained operation.
+     - moderate
+     - ``test=workload`` is now a sustained run of six tiles of 320
+       visibilities, counters snapshotted after the table load, with two
+       halves that must agree; the old mix is ``test=stress``.
+     - ``test=workload`` (halves agree within 0.05 points), power from its
+       window
+   * - R29
+     - Mutants survived: a lane's sum valid and product valid kept through
+       reset, the kernel's read capture condition, the handshake's core reset
+       copy stuck inactive, the drain's base capture always enabled, and in
+       other draws the request launch, the broadcast row strobe, a hazard
+       counter bit and the hazard gap counter.
+     - minor
+     - Tests added: the core reset in each cycle of every kind of crossing
+       transfer, late hazard successors, counters holding their snapshot.
+       The gap counter and the snapshot mutants now die. The rest change no
+       output within the specification's reset length and functional mode;
+       the arguments are in the README.
+     - ``test=core_reset``, ``test=both_reset``, ``test=hazard``; sign-off
+       mutants, default draw and seeds 2 and 3
+   * - R30
+     - The SRAM clock pins were planned 15 to 25 ps ahead of their drivers
+       but arrive from 16 ps behind (the table) to 30 ps ahead at SS.
+     - minor
+     - The window is derived from the routed hold and setup margins: banks
+       at least 3 ps ahead at FF, the table at least -25 ps, all at most
+       35 ps ahead at SS (specification, Clock plan).
+     - ``scripts/sram_clock.tcl`` in ``make signoff``
+   * - R31
+     - The own timing scripts gave both corners one parasitics set, so FF
+       was timed with SS pin loads (FF skew 27.5 ps read instead of 30.1).
+     - minor
+     - Each corner reads its own copy.
+     - ``scripts/clock_skew.tcl``, ``scripts/endpoints.tcl``
+   * - R32
+     - The mutant score and the DRC sample each rested on one draw.
+     - minor
+     - Seeds 2 and 3 were run for both.
+     - ``runs/review-draws.rst``
 
 The check also worked through cases that hold. Only row 7 of a visibility can
 meet row 0 of its successor, with a hold of 0, 2 or 4 cycles (all u and v

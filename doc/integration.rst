@@ -314,16 +314,21 @@ Power and static drop
 
 The slice has its supply pins on M9. The chip must connect its grid to all
 of the slice's M9 straps, because sign-off feeds the slice over all of
-them. In run signoff-final the static drop at SS, from those straps down to
-every cell and SRAM pin, was 0.73% on ``VDD`` (4.63 mV) and 0.76% on
-``VSS`` (4.78 mV). Drops in a hierarchy add. To keep within 3% per rail,
-the chip's grid may therefore take at most 2.24% of the supply (14.1 mV at
-0.63 V) on each rail, from its bumps to the slice's M9 straps.
+them. In run signoff-record the static drop at SS, from those straps down
+to every cell and SRAM pin, was 0.88% on ``VDD`` (5.55 mV) and 0.91% on
+``VSS`` (5.74 mV). It takes the sustained run's activity and adds 0.7 mW to
+each SRAM, so that every grid bank draws at least 3 mW and the kernel table
+at least 1 mW. Drops in a hierarchy add. To keep within 3% per rail, the
+chip's grid may therefore take at most 2.12% of the supply on ``VDD``
+(13.4 mV at 0.63 V) and 2.09% on ``VSS`` (13.2 mV), from its bumps to the
+slice's M9 straps.
 
 The SRAM macro has only a typical view. Sign-off times the SRAMs at SS and
 FF from that view with a 10% derate, and takes their power from it. The
-slice's power (85.5 mW at SS in run signoff-final, 63.6 mW of it in the
-SRAMs) and the static drop above are therefore estimates. No path from a
+slice's power on the sustained run at SS (109.7 mW in run signoff-record,
+76.6 mW of it in the SRAMs with the 0.7 mW each added, or 97.8 mW and
+64.7 mW from the Liberty alone) and the static drop above are therefore
+estimates. No path from a
 port or to a port passes through an SRAM, so the Liberty models' arcs do
 not depend on the SRAM's view. The slice's internal timing, which sign-off
 passed, does.

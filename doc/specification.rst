@@ -1109,7 +1109,18 @@ RTL's author. It drives the ports and checks each drain beat, APB response
 and counter against a reference model that grids the accepted beats with the
 interface's arithmetic, and the ready outputs around each reset. The lanes'
 assertion that no bank is read and written in one cycle is active in every
-run. The testbench runs on the project's model of the SRAM macro, which
+run, and so are the two fixed latencies. Each lane asserts that every tail
+read is written back to its bank and address exactly five cycles later, and
+the drain unit that its first read comes six cycles after its start and its
+first beat three cycles after that read. These assertions live in the RTL,
+since the testbench does not reach inside the design, and vanish in the
+netlists. The project's SRAM model therefore checks the same rules at its
+pins: every grid-bank read is written back exactly five cycles later at its
+address, or is a drain read cleared 256 cycles later. The testbench checks
+at the east port that each drain's first beat leaves three cycles after its
+first read at the bank pins. Both use only pins and ports, so they run on
+the netlists too. Each check was seen to fail on a copy with one extra
+register stage (sign-off's fault runs). The testbench runs on the project's model of the SRAM macro, which
 replaces a word on a write. The kit's model ORs the new word into the old
 one, so clears would not clear.
 
@@ -1119,7 +1130,9 @@ one, so clears would not clear.
    * - run
      - what it covers
    * - ``test=workload``
-     - sustained traffic with table reads, hazards, drains and drops, the throughput figure and the activity for power
+     - sustained traffic of six tiles, 320 visibilities over five w firsts each, with the throughput figures, the stall cycles by cause in two halves and the activity for power
+   * - ``test=stress``
+     - frequent tile closes and window advances with table reads, hazards and drops, and the table load inside the counters' window
    * - ``test=table``
      - APB table reads and table loads during traffic, at every offset from a visibility start
    * - ``test=load_mix``
@@ -1161,6 +1174,25 @@ design. ``make signoff`` rebuilds the slice from a clean checkout to GDS and
 runs the whole command and the scripts above. Until one such run passes, each
 miss stands in ``signoff/pending`` with its figure.
 
+The sustained run stands for a sorter that keeps the input buffer full. A
+tile holds 320 visibilities over five consecutive w firsts, 64 per w step,
+with u and v cells drawn uniformly from 0 to 24, so that every footprint
+stays inside the tile. A layer stays resident for four w steps and gathers
+4 x 64 = 256 footprints, about 16 updates for each cell of its 32 x 32 grid,
+before it drains. Each w step then retires one layer, 512 cycles of drain
+against 64 x 32 = 2,048 active cycles, and the close drains the last four in
+1,280 cycles, so drains take about a quarter of the time. No hazard is
+forced. With independent positions, v(n+1) = v(n) + 7 holds for 18/625 of
+the pairs and the columns overlap in about half of those, so we expect about
+0.036 hazard cycles a visibility. The kernel table (40 words) is loaded over
+APB first. A lead-in tile of 32 visibilities comes next, so that the three
+counter snapshots (at the start, after three tiles and after six) all fall
+at the same point of a tile close. The window covers six tiles, 1,920
+visibilities. Its two halves must agree on the share of every cycle class
+within 0.5 percentage points, and every drained beat is checked against the
+reference model. The former mix of frequent tile closes, table traffic and
+drops is kept as ``test=stress``.
+
 Beyond sign-off we report two results. The first is the setup slack at SS and
 the arrival spread at SS and FF over the stall and broadcast endpoints. The
 stall endpoints are the clock-gate enables and SRAM enables driven from the
@@ -1168,3 +1200,95 @@ six stall copies, and the broadcast endpoints are the inputs of the four
 lanes' broadcast registers. The second is the sustained run's throughput,
 CYC_ACTIVE / VIS_GRIDDED, with the stall cycles by cause from the slice's
 counters.
+
+Results
+=======
+
+Both results come from the sign-off run of commit 79bcb63 (``make signoff``
+from a clean checkout, record ``runs/signoff-record.rst``). The layout is
+the one frozen at RTL freeze, rebuilt from that commit.
+
+Stall and broadcast endpoints
+-----------------------------
+
+``scripts/endpoints.tcl`` times the routed netlist with its extracted
+parasitics, each corner on its own copy, with the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst setup slack at SS
+     - arrival at SS (spread)
+     - arrival at FF (spread)
+   * - from the stall register copies
+     - 113
+     - +91.8 ps
+     - 379 to 765 ps (386)
+     - 207 to 428 ps (222)
+   * - into the lanes' broadcast registers
+     - 396
+     - +127.2 ps
+     - 361 to 733 ps (373)
+     - 194 to 391 ps (197)
+   * - from the broadcast registers
+     - 1,196
+     - +25.9 ps
+     - 336 to 855 ps (520)
+     - 186 to 484 ps (299)
+
+The stall reaches 81 register inputs, all 17 SRAM enables, 8 table address
+pins, 6 clock-gate enables and one write enable within the cycle. The
+slice's worst setup slack overall is +18.0 ps at SS.
+
+Sustained throughput
+--------------------
+
+From ``test=workload`` on the RTL, read from the slice's own counters over
+APB between two snapshots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole window
+     - first half
+     - second half
+   * - visibilities gridded
+     - 1,920
+     - 960
+     - 960
+   * - cycles
+     - 81,721
+     - 40,860
+     - 40,861
+   * - active (read issue)
+     - 61,440 (75.18%)
+     - 30,720 (75.18%)
+     - 30,720 (75.18%)
+   * - drain stalls, flush included
+     - 20,151 (24.66%)
+     - 10,068 (24.64%)
+     - 10,083 (24.68%)
+   * - hazard stalls
+     - 70 (0.09%)
+     - 42 (0.10%)
+     - 28 (0.07%)
+   * - table stalls
+     - 0
+     - 0
+     - 0
+   * - post-reset clear
+     - 0
+     - 0
+     - 0
+   * - idle
+     - 60 (0.07%)
+     - 30 (0.07%)
+     - 30 (0.07%)
+
+The slice takes 32.00 cycles a visibility outside stalls and 42.56 overall,
+0.02349 visibilities a cycle or 33.1 million a second at 1.41 GHz. The
+model's hold sum over the run is 70 cycles, equal to the counted hazard
+stalls.

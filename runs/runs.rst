@@ -144,3 +144,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +18.0
      - +11.1
      - none
+   * - signoff-record
+     - rebuilt from a clean checkout of 79bcb63 (same DEF as 7865905)
+     - PASS
+     - +18.0
+     - +11.1
+     - none
