@@ -5,12 +5,14 @@ wsg_slice releases
 Release 1.0
 ===========
 
-Release 1.0 is the commit that records the figures of the sign-off run
-``signoff-record`` (commit 79bcb63) in ``runs/signoff.csv``. Its RTL,
-constraints, scripts and layout are those of 79bcb63. ``make release`` from
-a clean checkout of it rebuilds the layout from RTL to GDS, builds the
-hand-off views, and runs the sign-off command under its release bars and
-the project's own scripts and view checks (record
+Release 1.0 is commit eef9c4c. It holds the RTL, constraints, scripts and
+layout of commit 79bcb63, whose sign-off run ``signoff-record`` wrote
+``runs/signoff.csv``, together with that record and the documents that
+describe it. ``make release`` from a clean checkout of eef9c4c rebuilt the
+layout from RTL to GDS, built the hand-off views, and ran the sign-off
+command under its release bars and the project's own scripts and view
+checks. The command gave SIGNOFF PASS with every figure equal to the
+record, and every own script passed (run ``signoff-release``, record
 ``runs/signoff-release.rst``).
 
 Contents

@@ -150,3 +150,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +18.0
      - +11.1
      - none
+   * - signoff-release
+     - rebuilt from a clean checkout of eef9c4c, release bars
+     - PASS
+     - +18.0
+     - +11.1
+     - none
