@@ -117,48 +117,143 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW) do-gds
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
-# Each step of flow/views.tcl runs in a session of its own. The Liberty
-# models and the LEF are committed under views/ as well, and sign-off holds
-# them to the ones built here.
+# Each step of flow/views.tcl runs in a session of its own. The same rules
+# serve the 1.0 layout and the ECO's (view_rules RESULTS VIEWS). The Liberty
+# models and the LEF of the release that ships are committed under views/,
+# and sign-off holds them to the ones built here.
 VIEW_CORNERS := ss ff
-VIEW_SDC := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wsg_slice_$(mode)_$(corner).sdc))
-VIEW_FILES := $(VIEWS_DIR)/wsg_slice.gds $(VIEWS_DIR)/wsg_slice.lef \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wsg_slice_$(corner).lib) \
-    $(VIEWS_DIR)/wsg_slice.v $(VIEWS_DIR)/wsg_slice.spef $(VIEW_SDC)
+view_files = $(2)/wsg_slice.gds $(2)/wsg_slice.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(2)/wsg_slice_$(corner).lib) \
+    $(2)/wsg_slice.v $(2)/wsg_slice.spef \
+    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(2)/wsg_slice_$(mode)_$(corner).sdc))
+VIEW_FILES = $(call view_files,$(RESULTS),$(VIEWS_DIR))
 views: $(VIEW_FILES)
 
-view_step = VIEW_STEP=$(1) VIEW_DIR=$(VIEWS_DIR) RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME)
+view_step = VIEW_STEP=$(1) VIEW_DIR=$(3) RESULTS_DIR=$(2) FLOW_HOME=$(FLOW_HOME)
 
+define view_rules
 # Sign-off's extraction, from the DEF
-$(VIEWS_DIR)/wsg_slice.spef: $(RESULTS)/6_final.def flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	$(call view_step,parasitics) openroad -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
+$(2)/wsg_slice.spef: $(1)/6_final.def flow/views.tcl
+	@mkdir -p $(2)
+	$$(call view_step,parasitics,$(1),$(2)) openroad -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice_%.lib: $(RESULTS)/6_final.odb $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,model) VIEW_CORNER=$* $(call pnr_script,flow/views.tcl) > $@.log 2>&1
+$(2)/wsg_slice_%.lib: $(1)/6_final.odb $(2)/wsg_slice.spef flow/views.tcl constraints/func.sdc
+	$$(call view_step,model,$(1),$(2)) VIEW_CORNER=$$* $$(call pnr_script,flow/views.tcl) > $$@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice.lef: $(VIEWS_DIR)/wsg_slice_ss.lib ;
+$(2)/wsg_slice.lef: $(2)/wsg_slice_ss.lib ;
 
 # Plain constraints of each mode and corner, timed as sign-off times them
-$(VIEWS_DIR)/wsg_slice_func_%.sdc: $(RESULTS)/6_final.v $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,constraints) VIEW_MODE=func VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
+$(2)/wsg_slice_func_%.sdc: $(1)/6_final.v $(2)/wsg_slice.spef flow/views.tcl constraints/func.sdc
+	$$(call view_step,constraints,$(1),$(2)) VIEW_MODE=func VIEW_CORNER=$$* sta -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice_shift_%.sdc: $(RESULTS)/6_final.v $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/shift.sdc
-	$(call view_step,constraints) VIEW_MODE=shift VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
+$(2)/wsg_slice_shift_%.sdc: $(1)/6_final.v $(2)/wsg_slice.spef flow/views.tcl constraints/shift.sdc
+	$$(call view_step,constraints,$(1),$(2)) VIEW_MODE=shift VIEW_CORNER=$$* sta -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
 
-$(VIEWS_DIR)/wsg_slice.v: $(RESULTS)/6_final.v
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(2)/wsg_slice.v: $(1)/6_final.v
+	@mkdir -p $(2)
+	cp $$< $$@
 
-$(VIEWS_DIR)/wsg_slice.gds: $(RESULTS)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(2)/wsg_slice.gds: $(1)/6_final.gds
+	@mkdir -p $(2)
+	cp $$< $$@
+endef
+$(eval $(call view_rules,$(RESULTS),$(VIEWS_DIR)))
+
+# Release 1.1: functional ECO on the routed 1.0 layout
+# The RTL and bench changes are patches in eco/, applied to a copy of the
+# sources in build/eco/src. The patched RTL is synthesized there for the
+# equivalence checks only. eco/pslverr.tcl edits the 1.0 routed database, and
+# the flow's final report and GDS steps then run on it as a variant of their
+# own. CI gives ECO_START the routed stage of its own run.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/pslverr_rtl.patch eco/pslverr_bench.patch
+ECO_TREE := rtl tb model tests constraints design.json
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/wsg_slice/eco
+ECO_VIEWS_DIR := $(FLOW_DIR)/views-eco
+ECO_START ?= $(RESULTS)/6_final.odb
+ECO_SDC := $(dir $(ECO_START))$(basename $(notdir $(ECO_START))).sdc
+ECO_FLOW = $(FLOW_MAKE) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+    FLOW_VARIANT=eco \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+.PHONY: eco eco-src eco-synth eco-layout eco-views equiv-eco
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
+eco-src: $(ECO_BUILD)/design.json
+eco-synth: $(ECO_BUILD)/synth/wsg_slice.v
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+eco-views: $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR))
+
+$(ECO_BUILD)/src.sum: FORCE
+	@mkdir -p $(@D)
+	$(call stamp,ECO,$(ECO_PATCHES) $(shell find $(ECO_TREE) -type f | sort))
+
+# Patched sources, and their design description with paths from the root
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  prefix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
+	  d["files"] = prefix(d["files"]); d["inc"] = prefix(d["inc"]); \
+	  d["bench"]["files"] = prefix(d["bench"]["files"]); d["bench"]["inc"] = prefix(d["bench"]["inc"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+$(ECO_BUILD)/synth.sum: $(ECO_BUILD)/design.json FORCE
+	@mkdir -p $(@D)
+	$(call stamp,Design,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(SYNTH_SOURCES) constraints/func.sdc)
+
+$(ECO_BUILD)/synth/wsg_slice.v: $(ECO_BUILD)/synth.sum
+	@mkdir -p $(ECO_BUILD)/synth
+	$(call synthesize_in,$(ECO_SRC),$(CURDIR)/$(ECO_BUILD)/synth)
+	grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/synth/synth_results.txt
+
+# The edit on the routed database
+$(ECO_BUILD)/layout.sum: $(ECO_START) FORCE
+	@mkdir -p $(@D)
+	$(call stamp,ECO,$(ECO_START) $(ECO_SDC) eco/pslverr.tcl flow/rc.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/layout.sum
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SDC) $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	ECO_DIR=$(ECO_RESULTS) ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=flow/rc.tcl \
+	  $(call pnr_script,eco/pslverr.tcl) > $(ECO_RESULTS)/eco.log 2>&1
+	cat $(ECO_RESULTS)/eco.rpt
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report
+
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
+
+$(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
+	$(call write_def,$<,$@)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds
+
+$(eval $(call view_rules,$(ECO_RESULTS),$(ECO_VIEWS_DIR)))
+
+# Equivalence of the ECO's netlist with the patched RTL
+ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+equiv-eco: $(ECO_BUILD)/synth/wsg_slice.v
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_NETLIST) EQUIV_DIR=build/equiv-eco \
+	  EQUIV_HINTS=$(ECO_BUILD)/synth/stages EQUIV_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
 
 # The views against the routed slice: each Liberty model and plain SDC timed
 # at the ports against flat timing, and the LEF against the DEF
-.PHONY: check-views
+.PHONY: check-views check-views-eco
 check-views: $(VIEW_FILES)
 	scripts/check_views.sh
+
+check-views-eco: $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR))
+	RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) OUT=build/checks/views-eco scripts/check_views.sh
 
 # Pictures of the latest layout stage
 LATEST_DEF = $(lastword $(sort $(wildcard $(RESULTS)/[2-6]_*.def)))
@@ -175,21 +270,27 @@ early: $(RESULTS)/3_place.def
 # The final stage writes the netlist beside the database.
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
 
-# Sign-off: the command's whole run, then the project's own scripts; both
-# must pass. The views are built first, since sign-off holds the committed
-# ones to them. RECORD=1 also writes the run's figures to runs/signoff.csv.
+# Sign-off: the command's whole run on the 1.0 layout and on the ECO's, then
+# the project's own scripts on both; all must pass. The views are built
+# first, since sign-off holds the committed ones to the ECO's. RECORD=1 also
+# writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v views
-	signoff run signoff/wsg_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	scripts/own_checks.sh $(RESULTS) build/checks/final || status=1; \
+SIGNOFF_INPUTS = $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEW_FILES) \
+    $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+    $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR)) $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/wsg_slice.v
+run_signoff = status=0; \
+	signoff run signoff/wsg_slice.toml -j $(THREADS) $(1) || status=1; \
+	signoff run signoff/wsg_slice_eco.toml -j $(THREADS) $(1) || status=1; \
+	scripts/own_checks.sh $(RESULTS) build/checks/$(2) $(VIEWS_DIR) || status=1; \
+	scripts/own_checks.sh $(ECO_RESULTS) build/checks/$(2)-eco $(ECO_VIEWS_DIR) || status=1; \
 	exit $$status
 
-# Release: the layout and the hand-off views, then sign-off under the release
-# bars and the own scripts, which include the view checks
-release: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v views
-	signoff run signoff/wsg_slice.toml -j $(THREADS) --release $(SIGNOFF_FLAGS); status=$$?; \
-	scripts/own_checks.sh $(RESULTS) build/checks/release || status=1; \
-	exit $$status
+signoff: $(SIGNOFF_INPUTS)
+	$(call run_signoff,$(SIGNOFF_FLAGS),final)
+
+# Release: the same under the release bars
+release: $(SIGNOFF_INPUTS)
+	$(call run_signoff,--release $(SIGNOFF_FLAGS),release)
 
 # Landing checks, as CI runs them
 ci:

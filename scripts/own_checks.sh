@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 results=${1:-build/flow/base/results/asap7/wsg_slice/base}
 out=${2:-build/checks/final}
+views=${3:-build/flow/base/views}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -33,7 +34,7 @@ check endpoints env "${timing_env[@]}" sta -threads 2 -no_init -no_splash -exit 
 check sram_clock env "${timing_env[@]}" sta -threads 2 -no_init -no_splash -exit scripts/sram_clock.tcl
 check scan_shift scripts/scan_shift_sim $results/6_final.v $results/scan_chains.txt "$out/scan_shift"
 check reset_xcheck tests/xcheck/run.sh $results/6_final.v
-check views env RESULTS=$results OUT=$out/views scripts/check_views.sh
+check views env RESULTS=$results VIEWS_DIR=$views OUT=$out/views scripts/check_views.sh
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,62 @@
+# Release 1.1: the 1.0 layout with PSLVERR gated by the synchronized APB
+# reset, made as an ECO on the routed database (eco/pslverr.tcl)
+include = ["signoff/wsg_slice.limits.toml", "signoff/wsg_slice.common.toml"]
+name = "wsg_slice_eco"
+
+# The patched sources, with paths from the root (make eco-src)
+design = "build/eco/design.json"
+
+[vars]
+start = "build/flow/base/results/asap7/wsg_slice/base"
+results = "build/flow/base/results/asap7/wsg_slice/eco"
+
+# Equivalence and the RTL comparison run against the patched RTL, synthesized
+# on its own (make eco-synth).
+[files]
+synth = "build/eco/synth/wsg_slice.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Everything but the gate and its three nets stays as signed off at 1.0. The
+# gate takes the place of one DECAPx6, and two fill cells close the row.
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_526_123"]
+reason = "the fill cell in the gate's sites is removed, and the row is refilled"
+
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
+
+# Hand-off views of the release that ships, built again by make eco-views
+[[rebuilt]]
+committed = "views/wsg_slice.lef"
+built = "build/flow/base/views-eco/wsg_slice.lef"
+
+[[rebuilt]]
+committed = "views/wsg_slice_*.lib"
+built = "build/flow/base/views-eco/wsg_slice_*.lib"
+
+# The bench's PSLVERR check against the 1.0 RTL, which lets PSLVERR stand
+# while PREADY is low in the cycle where presetn takes effect
+[[fault]]
+name = "pslverr_1_0_rtl"
+build = "cp rtl/wsg_slice.sv build/eco/src/rtl/wsg_slice.sv"
+fails = "bench"
