@@ -11,10 +11,13 @@ behind it in *wsg_slice specification*.
 Views
 =====
 
-``make views`` builds every view from the routed layout into
-``build/flow/base/views/``. The LEF and the two Liberty models are also
-committed under ``views/``, and sign-off checks that they equal the ones
-that make builds. The GDS, netlist, SPEF and SDC are built only.
+The slice ships as release 1.1, the layout of release 1.0 with one gate
+added by an ECO (see *Changes from release 1.0* below). ``make eco-views``
+builds every view of it into ``build/flow/base/views-eco/``, and
+``make views`` builds those of 1.0 into ``build/flow/base/views/``. The LEF
+and the two Liberty models of 1.1 are also committed under ``views/``, and
+sign-off checks that they equal the ones that make builds. The GDS,
+netlist, SPEF and SDC are built only.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +116,17 @@ drain outputs). When the netlist and SPEF are timed flat with a plain file,
 every port gets the same setup and hold slack as with the slice's own
 constraints, within 0.001 ps.
 
+Neither the Liberty libraries of the kit nor the slice's SDC set a fanout
+limit, so the flow's repair was held only to the libraries' slew and
+capacitance limits (0.32 ns and 23.04 fF at SS). The routed slice has
+60,278 signal and clock nets, of which 57,620 have at most 8 loads and the
+largest 64 (buffered select and enable nets inside the lanes), and sign-off
+finds its worst slew at 0.219 ns at SS. Every port meets one buffer inside
+the slice, so the chip's constraints need no fanout limit for the slice's
+pins. A fanout limit that the chip's flow sets for its own logic would be
+checked on the slice's Liberty model as on one cell and does not reach
+inside it.
+
 Timing models
 =============
 
@@ -168,6 +182,45 @@ leave the latency out. The models therefore give ``rst_n`` 168 ps more
 setup slack than flat timing at SS (105 ps more at FF), and ``presetn``
 64 ps more (39 ps at FF). At the chip, either time the reset pins on the
 netlist or subtract these figures from their slack.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 gates ``apb_pslverr`` with the synchronized APB reset, so that
+PSLVERR is never 1 while PREADY is 0. The ECO adds one OR2 next to the pin
+and reroutes three nets, so only the APB output arcs moved. The LEF is the
+same file as at 1.0. Between the Liberty models of the two releases, with
+the first table entry of each arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS, 1.0
+     - SS, 1.1
+     - FF, 1.0
+     - FF, 1.1
+   * - ``pclk`` to ``apb_pslverr``, rise / fall
+     - 211.5 / 207.5 ps
+     - 335.7 / 336.5 ps
+     - 106.9 / 106.8 ps
+     - 169.6 / 168.3 ps
+   * - ``pclk`` to ``apb_pready``, rise / fall
+     - 305.0 / 316.1 ps
+     - 306.8 / 318.4 ps
+     - 155.6 / 158.2 ps
+     - 156.5 / 159.2 ps
+   * - ``pclk`` minimum period
+     - 971.0 ps
+     - 970.0 ps
+     - 
+     - 
+
+The PSLVERR arc now runs from the reset synchronizer through the gate, and
+PREADY's reset net drives one more pin. No other arc moved by more than
+0.5 ps, and the area grew by 0.087 um2 (20,020.818 um2). With the 4 ns
+output budget of the APB outputs at a 10 ns ``pclk``, ``apb_pslverr`` keeps
+over 5.6 ns of setup slack at SS.
 
 Simulation models
 =================

@@ -310,8 +310,8 @@ zero to every grid bank (256 cycles) with ``s_axis_tready`` low, then raises
 STATUS.CORE_RESET reads 1 from reset until the clear is done, and a transfer
 that needs the core ends with PSLVERR while it is seen.
 
-``presetn`` alone. The APB registers return to their reset values and
-``apb_pready`` is low. A core request already sent survives the reset, runs
+``presetn`` alone. The APB registers return to their reset values, and
+``apb_pready`` and ``apb_pslverr`` are low. A core request already sent survives the reset, runs
 to its acknowledge in the core and has its response discarded, so a table
 write cut short this way may or may not be done. The core goes on gridding,
 and load mode is unchanged. After release the APB side sends nothing until
@@ -377,8 +377,11 @@ PSLVERR while the post-reset clear runs.
 APB registers
 =============
 
-Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. Outside
-an APB reset, PSLVERR is 1 only together with PREADY. Unmapped addresses read
+Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. PSLVERR
+is 1 only together with PREADY, in every cycle, an APB reset included.
+Release 1.0 differs in one cycle: where ``presetn`` takes effect in the
+cycle in which a transfer's error is registered, its PSLVERR stays 1 for
+that cycle while PREADY is already 0. Unmapped addresses read
 as 0 and ignore writes, with PSLVERR 0. Writes to read-only registers are
 ignored, and reads of the write-only SNAPSHOT and TABLE_CMD return 0. Byte
 strobes apply to CTRL, TABLE_ADDR and the two TABLE_WDATA registers, and not
