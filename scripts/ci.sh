@@ -47,6 +47,16 @@ step routed signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/sign
 step equiv make equiv NETLIST=$results/5_route.odb
 step scan_shift scripts/scan_shift_sim build/equiv/5_route/layout.v $results/scan_chains.txt build/ci/scan_shift
 
+# Release 1.1: the ECO on this run's routed database, its configuration's
+# function checks on the patched sources, and its netlist against the
+# patched RTL. The start is given in the environment, since make's command
+# line is part of every stage's input sum.
+step eco env ECO_START=$results/5_route.odb make eco-layout THREADS="$threads"
+step eco_function bash -c "make eco-src && signoff run signoff/wsg_slice_eco.toml -j $threads \
+  --out build/ci/signoff-eco --only lock,design,bench"
+step eco_equiv env ECO_NETLIST=build/flow/base/results/asap7/wsg_slice/eco/6_1_fill.odb \
+  make equiv-eco THREADS="$threads"
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

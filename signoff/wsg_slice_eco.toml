@@ -17,21 +17,20 @@ synth = "build/eco/synth/wsg_slice.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# Everything but the gate and its three nets stays as signed off at 1.0. The
-# gate takes the place of one DECAPx6, and two fill cells close the row.
+# Everything but the gate and its three nets stays as signed off at 1.0.
+# Fill is not counted: the gate takes the place of one DECAPx6, and two fill
+# cells close the row.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_526_123"]
-reason = "the fill cell in the gate's sites is removed, and the row is refilled"
 
 [[goal]]
 figure = "cells_added"
-max = 3
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_moved"
