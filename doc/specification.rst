@@ -1151,10 +1151,15 @@ one, so clears would not clear.
      - both resets at minimum length around a core request, and ``rst_n`` just before an edge with a table write in flight
    * - ``test=registers``
      - register map, strobes, unmapped and read-only addresses, PSLVERR cases, core registers during a core reset, and the reset pins in ``scan_mode``
+   * - ``test=pslverr_reset`` (from release 1.1)
+     - ``presetn`` falling in each ``pclk`` cycle of a transfer that ends with PSLVERR, answered by the APB side during a core reset and by the core (a table write outside load mode)
 
 Sign-off is the installed ``signoff`` command, configured in
-``signoff/wsg_slice.toml``, which includes the locked
-``signoff/wsg_slice.limits.toml``. The workload run prints
+``signoff/wsg_slice.toml`` for release 1.0 and ``signoff/wsg_slice_eco.toml``
+for release 1.1. Both include the locked ``signoff/wsg_slice.limits.toml``
+and the shared ``signoff/wsg_slice.common.toml``. From release 1.1 the bench
+also holds PSLVERR to 0 in every ``pclk`` cycle where PREADY is 0, and
+release 1.1's runs come from the sources with the patches in ``eco/``. The workload run prints
 ``FIGURE vis_interval_cycles X``, the cycles per gridded visibility outside
 stall and idle cycles, held to at most 32. Short scripts of the project check
 the rest:
