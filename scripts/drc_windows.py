@@ -24,6 +24,8 @@ import klayout.db as kdb
 BOUNDARY = (235, 0)
 CELL_BOUNDARY = (100, 0)
 HALO = 0.6
+# a cell's other layers reach a little beyond its boundary
+REACH = 0.5
 
 
 def window_count(run):
@@ -89,7 +91,8 @@ def clip_window(path, total, whole):
         for r in range(max(row - 2, 0), min(row + 3, ny)):
             window = kdb.DBox(die.left + c * width - HALO, die.bottom + r * height - HALO,
                               die.left + (c + 1) * width + HALO, die.bottom + (r + 1) * height + HALO)
-            inside = sum(1 for box in boxes if box.overlaps(window) or box.touches(window))
+            reach = window.enlarged(REACH, REACH)
+            inside = sum(1 for box in boxes if box.overlaps(reach) or box.touches(reach))
             if inside < 0.95 * len(boxes):
                 continue
             scores.append((abs(whole.count(window) - len(boxes)), (c, r)))
