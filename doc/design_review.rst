@@ -9,7 +9,8 @@ and *wsg_slice interface*, and the test or run that covers it. Rows R1 to R13
 come from the first check of the plan and R14 to R18 from a second one. R19
 and R20 were found while the specification was written, and R21 to R24 by the
 first layout and sign-off runs and by the testbench. R25 to R32 come from a
-reading of the signed-off work before release. Bench runs are named by
+reading of the signed-off work before release, and R33 to R36 from a
+reading of release 1.0. Bench runs are named by
 their ``+test`` argument (specification, section Verification and sign-off).
 
 .. list-table::
@@ -337,6 +338,38 @@ their ``+test`` argument (specification, section Verification and sign-off).
      - minor
      - Seeds 2 and 3 were run for both.
      - ``runs/review-draws.rst``
+   * - R33
+     - ``apb_pslverr`` could be 1 with PREADY 0 in the ``pclk`` cycle where
+       the synchronized ``presetn`` takes effect as a transfer's error is
+       registered, which APB protocol checkers flag. The bench had exempted
+       the APB reset, although ``test=both_reset`` already met the cycle.
+     - major
+     - Release 1.1 ands PSLVERR with the synchronized APB reset, made as an
+       ECO of one OR2 on the routed 1.0 layout (``eco/``). The bench holds
+       PSLVERR to 0 whenever PREADY is 0, in every cycle.
+     - ``test=pslverr_reset``, sign-off of ``signoff/wsg_slice_eco.toml``,
+       ``runs/eco-pslverr.rst``
+   * - R34
+     - The run records gave the slack but no timing path, so a reader could
+       not see what limits the clock without a rebuild.
+     - minor
+     - The release records list the five worst setup paths at SS and hold
+       paths at FF in ``func``, with their clock arrivals and slowest
+       stages, taken from sign-off's reports.
+     - ``scripts/timing_excerpt.py``, ``runs/signoff-release.rst``
+   * - R35
+     - DRC had judged at most 222 of the 368 windows over three draws.
+     - minor
+     - Further draws on the 1.1 layout, with the windows that each judged
+       placed in the grid.
+     - ``scripts/drc_windows.py``, ``runs/drc-windows.rst``
+   * - R36
+     - Neither Liberty nor the SDC limits fanout, and nothing said whether
+       the chip needs one.
+     - minor
+     - The integration notes give the fanout that the repair left (at most
+       64 loads) and why the chip needs no limit at the slice's pins.
+     - integration notes, Constraints
 
 The check also worked through cases that hold. Only row 7 of a visibility can
 meet row 0 of its successor, with a hold of 0, 2 or 4 cycles (all u and v
