@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# the floorplan check and the scan shift read the platform from here
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 results=build/flow/base/results/asap7/wsg_slice/base
 passed=0
 failed=0
