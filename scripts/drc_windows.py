@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Windows of the die that sign-off's DRC draws have judged.
 
-usage: drc_windows.py --gds LAYOUT.gds [--csv FILE] RUN_FOLDER...
+usage: drc_windows.py --gds LAYOUT.gds [--csv FILE] [--map] RUN_FOLDER...
 
 Each RUN_FOLDER is the --out folder of a sign-off run with drc. The deck
 runs on clips of the GDS, one a window, with a small halo. A clip is placed
@@ -106,6 +106,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, help="the layout that the runs judged")
     parser.add_argument("--csv", help="writes run, column and row of every judged window")
+    parser.add_argument("--map", action="store_true",
+                        help="prints the grid, north up: # judged, . not judged, o not judged and no cell in it")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
@@ -142,6 +144,20 @@ def main():
     print(f"grid {nx} x {ny}: {len(judged)} of {total} windows judged, {len(missing)} not")
     if missing:
         print("not judged (column, row from the lower left): " + " ".join(f"{c},{r}" for c, r in missing))
+    if args.map:
+        die = whole.die
+        width = die.width() / nx
+        height = die.height() / ny
+        for r in reversed(range(ny)):
+            line = ""
+            for c in range(nx):
+                if (c, r) in judged:
+                    line += "#"
+                else:
+                    box = kdb.DBox(die.left + c * width, die.bottom + r * height,
+                                   die.left + (c + 1) * width, die.bottom + (r + 1) * height)
+                    line += "." if whole.count(box) else "o"
+            print(f"{r:3d} {line}")
     if args.csv:
         with open(args.csv, "w") as handle:
             handle.write("run,column,row\n")
