@@ -220,7 +220,8 @@ The PSLVERR arc now runs from the reset synchronizer through the gate, and
 PREADY's reset net drives one more pin. No other arc moved by more than
 0.5 ps, and the area grew by 0.087 um2 (20,020.818 um2). With the 4 ns
 output budget of the APB outputs at a 10 ns ``pclk``, ``apb_pslverr`` keeps
-over 5.6 ns of setup slack at SS.
+5.68 ns of setup slack at SS in ``func`` (5.81 ns at 1.0), and its hold
+slack at FF grew from 56.6 to 68.4 ps (run ``signoff-record-1.1``).
 
 Simulation models
 =================

@@ -2,6 +2,99 @@
 wsg_slice releases
 ==================
 
+Release 1.1
+===========
+
+Release 1.1 is the commit that records the figures of run
+``signoff-record-1.1`` (commit 63daf8d) for the 1.1 layout in
+``runs/signoff.csv``. ``make release`` from a clean checkout of it rebuilds
+the 1.0 layout (the same DEF as release 1.0), applies the ECO, builds the
+views of both, and runs both sign-off configurations under the release bars
+and the own scripts and view checks on both layouts (record
+``runs/signoff-release-1.1.rst``).
+
+The change
+----------
+
+From release 1.1, ``apb_pslverr`` is 1 only in a cycle where ``apb_pready``
+is 1, in every cycle, the APB reset included (*wsg_slice interface*, APB
+port). At 1.0 it could stay 1 for one ``pclk`` cycle with PREADY 0, where
+the synchronized ``presetn`` takes effect just as a transfer's error is
+registered. Nothing else at the ports changes.
+
+The change is made as an ECO on the routed 1.0 layout, so the placed and
+routed slice stays as it was signed off. The frozen design is not edited:
+``make`` rebuilds the 1.0 layout with the same DEF as release 1.0, and the
+RTL and bench changes are patches in ``eco/`` that make applies to a copy of
+the sources. ``eco/pslverr.tcl`` finds the PSLVERR register, the port and
+the synchronized APB reset by query, places one OR2 in place of fill next to
+the pin, and routes only the three nets whose pins changed.
+
+ECO figures
+-----------
+
+From run ``signoff-record-1.1`` (``runs/eco-pslverr.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+   * - cells added, removed, moved, resized
+     - 1, 0, 0, 0 (fill not counted: one DECAPx6 out, two fill cells in)
+   * - nets rerouted
+     - 3
+   * - ports, pins, pin order, outline, clock tree, placement
+     - as at 1.0 (sign-off ``frozen``)
+   * - worst setup at SS, ``func`` and ``shift``
+     - +18.0 ps and +454.8 ps, as at 1.0
+   * - worst hold at FF, ``func`` and ``shift``
+     - +11.1 ps and +11.1 ps, as at 1.0
+   * - ``apb_pslverr`` setup at SS, ``func``
+     - +5,684.4 ps (1.0: +5,814.7 ps)
+   * - DRC, LVS
+     - 0 judged markers, LVS clean, as at 1.0
+   * - equivalence of the ECO's netlist
+     - equivalent to the patched RTL; not equivalent to the 1.0 RTL
+
+Power (109.7 mW), static drop (0.91%), cell area (+0.09 um2) and every bench
+figure are those of 1.0.
+
+Views
+-----
+
+The hand-off views of 1.1 come from the ECO's database (``make
+eco-views``), and ``views/`` holds the LEF and Liberty of 1.1. The LEF is
+the same file as at 1.0; the Liberty arcs that moved are those from
+``pclk`` to ``apb_pslverr`` and ``apb_pready`` (integration notes, Changes
+from release 1.0).
+
+Sign-off configurations
+-----------------------
+
+``signoff/wsg_slice.toml`` judges the 1.0 layout and
+``signoff/wsg_slice_eco.toml`` the 1.1 layout; both include the same locked
+limits and common settings. The ECO configuration adds a ``[frozen]`` table
+with the 1.0 routed DEF as its start, goals on the cells added, removed,
+moved and resized and on the nets rerouted, the views of 1.1 as rebuilt
+files, and a fault that puts the 1.0 RTL back and must fail the bench.
+Equivalence and the RTL comparison run against the patched RTL.
+
+Open points
+-----------
+
+- LANES = 2 is not supported by the RTL.
+- Eight mutants are argued equivalent within the specification's
+  conditions, not proved (README, Open points).
+- The Liberty models leave out the reset pins' bounds, and there is no
+  model of scan shift (integration notes, Timing models).
+- DRC windows: 236 of the 368 windows judged on the 1.1 layout
+  after the default draw and seeds 1 to 14; 132 not, 75 of them over the
+  SRAMs (``runs/drc-windows.rst``).
+- The PSLVERR reset test infers the cycle of the error rather than observing
+  it, and sweeps ``presetn`` only in whole ``pclk`` cycles (README, Open
+  points).
+
 Release 1.0
 ===========
 

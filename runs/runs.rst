@@ -156,3 +156,15 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +18.0
      - +11.1
      - none
+   * - signoff-record-1.1, 1.0 configuration
+     - rebuilt from a clean checkout of 63daf8d (same DEF as 7865905)
+     - PASS
+     - +18.0
+     - +11.1
+     - none
+   * - signoff-record-1.1, ECO configuration
+     - the ECO (``runs/eco-pslverr.rst``) on that layout
+     - PASS
+     - +18.0
+     - +11.1
+     - none

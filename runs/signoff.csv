@@ -75,3 +75,79 @@ wsg_slice,setup_slack_ns,0.018043
 wsg_slice,synth_cells,49409
 wsg_slice,timed_endpoints,42885
 wsg_slice,wire_length_um,425675
+wsg_slice_eco,bench_active_cycles,61440
+wsg_slice_eco,bench_active_share_pct,75.18
+wsg_slice_eco,bench_beats_drained,12288
+wsg_slice_eco,bench_clear_share_pct,0
+wsg_slice_eco,bench_cycles_per_vis,42.56
+wsg_slice_eco,bench_drain_share_pct,24.66
+wsg_slice_eco,bench_first_half_active_cycles,30720
+wsg_slice_eco,bench_first_half_active_share_pct,75.18
+wsg_slice_eco,bench_first_half_clear_share_pct,0
+wsg_slice_eco,bench_first_half_drain_share_pct,24.64
+wsg_slice_eco,bench_first_half_hazard_share_pct,0.1
+wsg_slice_eco,bench_first_half_idle_cycles,30
+wsg_slice_eco,bench_first_half_idle_share_pct,0.07
+wsg_slice_eco,bench_first_half_stall_clear_cycles,0
+wsg_slice_eco,bench_first_half_stall_drain_cycles,10068
+wsg_slice_eco,bench_first_half_stall_hazard_cycles,42
+wsg_slice_eco,bench_first_half_stall_table_cycles,0
+wsg_slice_eco,bench_first_half_table_share_pct,0
+wsg_slice_eco,bench_first_half_vis_gridded,960
+wsg_slice_eco,bench_first_half_vis_per_cycle,0.02349
+wsg_slice_eco,bench_first_half_window_cycles,40860
+wsg_slice_eco,bench_hazard_model_cycles,186
+wsg_slice_eco,bench_hazard_share_pct,0.09
+wsg_slice_eco,bench_idle_cycles,60
+wsg_slice_eco,bench_idle_share_pct,0.07
+wsg_slice_eco,bench_second_half_active_cycles,30720
+wsg_slice_eco,bench_second_half_active_share_pct,75.18
+wsg_slice_eco,bench_second_half_clear_share_pct,0
+wsg_slice_eco,bench_second_half_drain_share_pct,24.68
+wsg_slice_eco,bench_second_half_hazard_share_pct,0.07
+wsg_slice_eco,bench_second_half_idle_cycles,30
+wsg_slice_eco,bench_second_half_idle_share_pct,0.07
+wsg_slice_eco,bench_second_half_stall_clear_cycles,0
+wsg_slice_eco,bench_second_half_stall_drain_cycles,10083
+wsg_slice_eco,bench_second_half_stall_hazard_cycles,28
+wsg_slice_eco,bench_second_half_stall_table_cycles,0
+wsg_slice_eco,bench_second_half_table_share_pct,0
+wsg_slice_eco,bench_second_half_vis_gridded,960
+wsg_slice_eco,bench_second_half_vis_per_cycle,0.02349
+wsg_slice_eco,bench_second_half_window_cycles,40861
+wsg_slice_eco,bench_stall_clear_cycles,0
+wsg_slice_eco,bench_stall_drain_cycles,20151
+wsg_slice_eco,bench_stall_hazard_cycles,70
+wsg_slice_eco,bench_stall_table_cycles,0
+wsg_slice_eco,bench_stress_active_cycles,7296
+wsg_slice_eco,bench_stress_beats_drained,6400
+wsg_slice_eco,bench_stress_end_ns,18193
+wsg_slice_eco,bench_stress_idle_cycles,416
+wsg_slice_eco,bench_stress_stall_clear_cycles,258
+wsg_slice_eco,bench_stress_stall_drain_cycles,9544
+wsg_slice_eco,bench_stress_stall_hazard_cycles,56
+wsg_slice_eco,bench_stress_stall_table_cycles,8142
+wsg_slice_eco,bench_stress_start_ns,6078
+wsg_slice_eco,bench_stress_vis_gridded,228
+wsg_slice_eco,bench_stress_vis_interval_cycles,32
+wsg_slice_eco,bench_sustained_end_ns,67498
+wsg_slice_eco,bench_sustained_start_ns,9558
+wsg_slice_eco,bench_table_share_pct,0
+wsg_slice_eco,bench_vis_gridded,1920
+wsg_slice_eco,bench_vis_interval_cycles,32
+wsg_slice_eco,bench_vis_per_cycle,0.02349
+wsg_slice_eco,bench_vis_per_second,3.31273e+07
+wsg_slice_eco,bench_window_cycles,81721
+wsg_slice_eco,cell_area_um2,8325.31
+wsg_slice_eco,core_area_um2,32862.2
+wsg_slice_eco,die_area_um2,33666.2
+wsg_slice_eco,excepted_endpoints,588
+wsg_slice_eco,exceptions,20
+wsg_slice_eco,hold_slack_ns,0.011078
+wsg_slice_eco,max_delays_ns,15.709
+wsg_slice_eco,period_ns,0.709
+wsg_slice_eco,power_mw,109.732
+wsg_slice_eco,setup_slack_ns,0.018043
+wsg_slice_eco,synth_cells,49861
+wsg_slice_eco,timed_endpoints,42885
+wsg_slice_eco,wire_length_um,425678
