@@ -5,8 +5,9 @@ usage: drc_windows.py --gds LAYOUT.gds [--csv FILE] [--map] RUN_FOLDER...
 
 Each RUN_FOLDER is the --out folder of a sign-off run with drc. The deck
 runs on clips of the GDS, one a window, with a small halo. A clip is placed
-in the grid of windows as the window that holds its cells, counted
-against the whole layout.
+in the grid of windows as the one window whose clip holds all the markers
+of its report, or, for a clip without markers, as the window that holds
+its cells, counted against the whole layout.
 Exits 1 while some window has not been judged, and 2 if a run cannot be read
 or two clips of one run land in the same window.
 """
@@ -20,6 +21,7 @@ import re
 import sys
 
 import klayout.db as kdb
+import klayout.rdb as rdb
 
 BOUNDARY = (235, 0)
 CELL_BOUNDARY = (100, 0)
@@ -65,6 +67,40 @@ class Layout:
         return self.cells.interacting(window).count()
 
 
+def marker_window(path, die, nx, ny):
+    """The window whose clip, halo included, holds every marker of the clip's
+    report, or None when the report has no marker or fits no one window."""
+    report = os.path.splitext(path)[0] + ".lyrdb"
+    if not os.path.exists(report):
+        return None
+    database = rdb.ReportDatabase("")
+    database.load(report)
+    extent = kdb.DBox()
+    for item in database.each_item():
+        for value in item.each_value():
+            if value.is_box():
+                extent += value.box()
+            elif value.is_polygon():
+                extent += value.polygon().bbox()
+            elif value.is_edge_pair():
+                extent += value.edge_pair().bbox()
+            elif value.is_edge():
+                extent += value.edge().bbox()
+    if extent.empty():
+        return None
+    width = die.width() / nx
+    height = die.height() / ny
+    found = []
+    for c in range(nx):
+        for r in range(ny):
+            window = kdb.DBox(die.left + c * width, die.bottom + r * height,
+                              die.left + (c + 1) * width, die.bottom + (r + 1) * height)
+            reach = window.enlarged(HALO + REACH, HALO + REACH)
+            if reach.contains(extent.p1) and reach.contains(extent.p2):
+                found.append((c, r))
+    return found[0] if len(found) == 1 else None
+
+
 def clip_window(path, total, whole):
     layout = kdb.Layout()
     layout.read(path)
@@ -75,6 +111,11 @@ def clip_window(path, total, whole):
     nx, ny = grid(die.width(), die.height(), total)
     width = die.width() / nx
     height = die.height() / ny
+    # The markers of the stock rules, found in nearly every clip, show its
+    # window best; the cells serve where a clip has none.
+    cell = marker_window(path, die, nx, ny)
+    if cell is not None:
+        return (nx, ny), cell
     boxes = [shape.dbbox() for shape in top.shapes(layout.find_layer(*CELL_BOUNDARY)).each()]
     if not boxes:
         raise ValueError(f"{path}: no cell boundaries")
