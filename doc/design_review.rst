@@ -356,7 +356,8 @@ their ``+test`` argument (specification, section Verification and sign-off).
      - The release records list the five worst setup paths at SS and hold
        paths at FF in ``func``, with their clock arrivals and slowest
        stages, taken from sign-off's reports.
-     - ``scripts/timing_excerpt.py``, ``runs/signoff-release.rst``
+     - ``scripts/timing_excerpt.py``, ``runs/signoff-release.rst``,
+       ``runs/signoff-release-1.1.rst``
    * - R35
      - DRC had judged at most 222 of the 368 windows over three draws.
      - minor

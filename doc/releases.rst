@@ -5,13 +5,14 @@ wsg_slice releases
 Release 1.1
 ===========
 
-Release 1.1 is the commit that records the figures of run
+Release 1.1 is commit 54cd18f. It records the figures of run
 ``signoff-record-1.1`` (commit 63daf8d) for the 1.1 layout in
-``runs/signoff.csv``. ``make release`` from a clean checkout of it rebuilds
-the 1.0 layout (the same DEF as release 1.0), applies the ECO, builds the
-views of both, and runs both sign-off configurations under the release bars
-and the own scripts and view checks on both layouts (record
-``runs/signoff-release-1.1.rst``).
+``runs/signoff.csv``. ``make release`` from a clean checkout of 54cd18f
+rebuilt the 1.0 layout (the same DEF as release 1.0), applied the ECO,
+built the views of both, and ran both sign-off configurations under the
+release bars: SIGNOFF PASS for both, every figure equal to the record, and
+the own scripts and view checks passed on both layouts (run
+``signoff-release-1.1``, record ``runs/signoff-release-1.1.rst``).
 
 The change
 ----------
@@ -88,12 +89,14 @@ Open points
   conditions, not proved (README, Open points).
 - The Liberty models leave out the reset pins' bounds, and there is no
   model of scan shift (integration notes, Timing models).
-- DRC windows: 236 of the 368 windows judged on the 1.1 layout
-  after the default draw and seeds 1 to 14; 132 not, 75 of them over the
-  SRAMs (``runs/drc-windows.rst``).
+- DRC windows: 269 of the 368 windows judged on the 1.1 layout
+  after the default draw and seeds 1 to 26, with no marker; 99 not, 57 of
+  them over the SRAMs without a cell (``runs/drc-windows.rst``).
 - The PSLVERR reset test infers the cycle of the error rather than observing
   it, and sweeps ``presetn`` only in whole ``pclk`` cycles (README, Open
   points).
+- The ECO configuration plants only its own fault; the 1.0 configuration's
+  seven faults of the bench's latency checks run on the 1.0 sources only.
 
 Release 1.0
 ===========

@@ -168,3 +168,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +18.0
      - +11.1
      - none
+   * - signoff-release-1.1, both configurations
+     - rebuilt from a clean checkout of 54cd18f, release bars
+     - PASS
+     - +18.0
+     - +11.1
+     - none
