@@ -6,6 +6,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 EQUIV_RSS_GB ?= 8
 EQUIV_RTL = $(sort $(wildcard rtl/*.sv))
+EQUIV_TOP ?= wsg_slice
 
 # Flow results
 EQUIV_RESULTS ?= build/flow/base/results/asap7/wsg_slice/base
@@ -40,7 +41,7 @@ EQUIV_LIBERTY_LIST = $(subst $(equiv_space),$(equiv_comma) ,$(foreach lib,$(EQUI
 # port is taken off the reference and off the copy of the netlist.
 EQUIV_SCAN_OUT = scan_out
 equiv_remove_output = perl -0777 -pe \
-    's/^(module\s+wsg_slice\s*\()(.*?)\)/$$1 . join(", ", grep { $$_ ne "$(1)" } map { s!^\s+|\s+$$!!gr } split(m!,!, $$2)) . ")"/mse; \
+    's/^(module\s+$(EQUIV_TOP)\s*\()(.*?)\)/$$1 . join(", ", grep { $$_ ne "$(1)" } map { s!^\s+|\s+$$!!gr } split(m!,!, $$2)) . ")"/mse; \
      s/^(\s*)output(\s*\[[^\]]*\])?\s+$(1)\s*;/$$1wire$$2 $(1);/m'
 
 # Netlist of a database
@@ -59,10 +60,10 @@ write_verilog -remove_cells $$cells $$::env(EQUIV_NETLIST_OUT)
 endef
 
 # Reference
-$(EQUIV_DIR)/reference/wsg_slice.v: $(EQUIV_RTL) tools/equiv.mk
+$(EQUIV_DIR)/reference/$(EQUIV_TOP).v: $(EQUIV_RTL) tools/equiv.mk
 	mkdir -p $(@D)
-	gatesyn ref --top wsg_slice $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port $(EQUIV_SCAN_OUT) \
-	  --findings $(@D)/wsg_slice.findings -o $@ $(EQUIV_RTL) > $(@D)/ref.log 2>&1
+	gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port $(EQUIV_SCAN_OUT) \
+	  --findings $(@D)/$(EQUIV_TOP).findings -o $@ $(EQUIV_RTL) > $(@D)/ref.log 2>&1
 
 # Proof
 # The checker refuses paths through a symbolic link (build is one) and inputs
@@ -72,16 +73,16 @@ $(EQUIV_DIR)/reference/wsg_slice.v: $(EQUIV_RTL) tools/equiv.mk
 .PHONY: equiv
 equiv: SHELL := /bin/bash
 equiv: export EQUIV_WRITE_NETLIST := $(EQUIV_WRITE_NETLIST)
-equiv: $(EQUIV_DIR)/reference/wsg_slice.v
+equiv: $(EQUIV_DIR)/reference/$(EQUIV_TOP).v
 	@test -n "$(NETLIST)" || { echo "equiv: no netlist under $(EQUIV_RESULTS), give NETLIST=path"; exit 1; }
 	@test -f $(EQUIV_HINTS)/hints.lec || { echo "equiv: no synthesis stages in $(EQUIV_HINTS)"; exit 1; }
 	rm -rf $(EQUIV_RUN_DIR)
 	mkdir -p $(EQUIV_RUN_DIR)
 	$(if $(filter %.odb,$(NETLIST)),EQUIV_NETLIST_OUT=$(EQUIV_SOURCE) laypnr -no_init -no_splash -threads $(EQUIV_THREADS) \
 	  -db $(NETLIST) -exit /dev/stdin <<< "$$EQUIV_WRITE_NETLIST" > $(EQUIV_RUN_DIR)/layout.log 2>&1)
-	$(call equiv_remove_output,$(EQUIV_SCAN_OUT)) < $(EQUIV_SOURCE) > $(EQUIV_RUN_DIR)/wsg_slice.v
+	$(call equiv_remove_output,$(EQUIV_SCAN_OUT)) < $(EQUIV_SOURCE) > $(EQUIV_RUN_DIR)/$(EQUIV_TOP).v
 	cp -r $(EQUIV_HINTS) $(EQUIV_RUN_DIR)/stages
-	sed -e 's|@RUN@|$(EQUIV_RUN)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
+	sed -e 's|@RUN@|$(EQUIV_RUN)|g' -e 's|@TOP@|$(EQUIV_TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
 	  -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' -e 's|@RSS_GB@|$(EQUIV_RSS_GB)|' \
 	  tools/equiv_job.yaml.in > $(EQUIV_RUN_DIR)/job.yaml
 	@cd "$$(realpath $(EQUIV_DIR))" || exit 5; \
@@ -90,3 +91,20 @@ equiv: $(EQUIV_DIR)/reference/wsg_slice.v
 	grep -E 'Verdict|diagnosis|differ' $(EQUIV_RUN)/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] //'; \
 	echo "equiv: $(NETLIST): exit $$status after $$SECONDS s"; \
 	exit $$status
+
+# Release 1.0 against the changed RTL
+# The release's RTL is taken from the repository's history and synthesized
+# as the four-lane flow does. Its netlist must equal, byte for byte, the
+# four-lane synthesis of today's RTL, and it is proved equal to today's RTL.
+RELEASE_1_0 ?= eef9c4c
+RELEASE_DIR = build/release-1.0
+.PHONY: equiv-release
+equiv-release: $(EQUIV_RESULTS)/1_synth.odb
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/src $(RELEASE_DIR)/synth
+	git archive $(RELEASE_1_0) rtl constraints | tar -x -C $(RELEASE_DIR)/src
+	$(call synthesize_in,$(RELEASE_DIR)/src,$(CURDIR)/$(RELEASE_DIR)/synth)
+	cmp $(RELEASE_DIR)/synth/wsg_slice.v $(SYNTH_DIR)/wsg_slice.v
+	@echo "equiv-release: the synthesis of release 1.0 ($(RELEASE_1_0)) and of today's RTL are the same netlist"
+	$(MAKE) --no-print-directory equiv NETLIST=$(RELEASE_DIR)/synth/wsg_slice.v EQUIV_DIR=build/equiv-release \
+	  EQUIV_HINTS=$(RELEASE_DIR)/synth/stages
