@@ -20,3 +20,7 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(call pnr_script,$(FLOW_HOME)/scripts/w
 # Pictures: laypnr draws none, so OpenROAD renders the DEF
 PICTURE_EXE = openroad
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -threads $(THREADS) $(1)
+
+# Synthesis of another top: $(1) the output folder, $(2) the top
+SYNTH_TOP_SCRIPT = tools/synth_top.tcl
+synthesize_top = FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(1)/synth.run.json $(SYNTH_TOP_SCRIPT) $(1) $(THREADS) $(2) > $(1)/synth.log 2>&1
