@@ -296,6 +296,104 @@ release: $(SIGNOFF_INPUTS)
 ci:
 	scripts/ci.sh
 
+# Two-lane derivative
+# wsg_slice_lanes2 runs the same stages as the four-lane flow in a build
+# folder of its own, with flow/lanes2.mk read over flow/config.mk. Its sums
+# cover the sections of both files, and its floorplan, pin and region
+# scripts take the place of the four-lane ones.
+LANES2_DIR := build/flow/lanes2
+LANES2_RESULTS := $(LANES2_DIR)/results/asap7/wsg_slice_lanes2/base
+LANES2_STAMPS := $(LANES2_DIR)/stamps
+LANES2_SYNTH_DIR := $(LANES2_DIR)/synth
+LANES2_FLOW = $(FLOW_MAKE) \
+    DESIGN_CONFIG=$(CURDIR)/flow/lanes2.mk \
+    WORK_HOME=$(CURDIR)/$(LANES2_DIR) \
+    FLOW_VARIANT=base \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+lanes2_section = awk -v want='$(1)' \
+    'FNR == 1 { on = 0 } /^\# ($(CONFIG_SECTIONS))$$/ { name = substr($$0, 3); on = (name == want || name == "Design" || name == "Libraries and corners") } on' \
+    flow/config.mk flow/lanes2.mk
+
+define lanes2_stamp
+	@mkdir -p $(LANES2_STAMPS)
+	@{ sha256sum $(2); $(call lanes2_section,$(1)); echo '$(MAKEOVERRIDES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: lanes2-synth lanes2-floorplan lanes2-place lanes2-cts lanes2-groute lanes2-route lanes2-final \
+    lanes2-gds lanes2-picture lanes2-clean
+lanes2-synth: $(LANES2_RESULTS)/1_synth.odb
+lanes2-floorplan: $(LANES2_RESULTS)/2_floorplan.def
+lanes2-place: $(LANES2_RESULTS)/3_place.def
+lanes2-cts: $(LANES2_RESULTS)/4_cts.def
+lanes2-groute: $(LANES2_RESULTS)/5_1_grt.def
+lanes2-route: $(LANES2_RESULTS)/5_route.def
+lanes2-final: $(LANES2_RESULTS)/6_final.def
+lanes2-gds: $(LANES2_RESULTS)/6_final.gds
+
+$(LANES2_STAMPS)/synth.sum: FORCE
+	$(call lanes2_stamp,Design,$(RTL) $(SYNTH_TOP_SCRIPT) constraints/func.sdc constraints/flow.sdc)
+
+$(LANES2_STAMPS)/floorplan.sum: $(LANES2_RESULTS)/1_synth.odb FORCE
+	$(call lanes2_stamp,Floorplan,$< $(LANES2_RESULTS)/1_synth.sdc flow/floorplan.tcl flow/lanes2_macros.tcl flow/lanes2_regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+
+$(LANES2_STAMPS)/place.sum: $(LANES2_RESULTS)/2_floorplan.odb FORCE
+	$(call lanes2_stamp,Placement,$< $(LANES2_RESULTS)/2_floorplan.sdc flow/lanes2_pins.tcl flow/place.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+
+$(LANES2_STAMPS)/cts.sum: $(LANES2_RESULTS)/3_place.odb FORCE
+	$(call lanes2_stamp,Clock tree,$< $(LANES2_RESULTS)/3_place.sdc flow/cts_before.tcl flow/cts_after.tcl flow/rc.tcl constraints/flow.sdc constraints/func.sdc)
+
+$(LANES2_STAMPS)/groute.sum: $(LANES2_RESULTS)/4_cts.odb FORCE
+	$(call lanes2_stamp,Routing,$< $(LANES2_RESULTS)/4_cts.sdc flow/rc.tcl)
+
+$(LANES2_STAMPS)/route.sum: $(LANES2_RESULTS)/5_1_grt.odb FORCE
+	$(call lanes2_stamp,Routing,$< $(LANES2_RESULTS)/5_1_grt.sdc flow/rc.tcl)
+
+$(LANES2_STAMPS)/final.sum: $(LANES2_RESULTS)/5_route.odb FORCE
+	$(call lanes2_stamp,Final,$< $(LANES2_RESULTS)/5_route.sdc flow/final_report.tcl flow/rc.tcl)
+
+$(LANES2_RESULTS)/1_synth.odb: $(LANES2_STAMPS)/synth.sum
+	@mkdir -p $(LANES2_SYNTH_DIR) $(LANES2_RESULTS)
+	$(call synthesize_top,$(LANES2_SYNTH_DIR),wsg_slice_lanes2)
+	grep -E '^(cells|registers|area|worst slack)' $(LANES2_SYNTH_DIR)/synth_results.txt
+	cp $(LANES2_SYNTH_DIR)/wsg_slice_lanes2.v $(LANES2_RESULTS)/1_2_yosys.v
+	echo 'source $(CURDIR)/constraints/flow.sdc' > $(LANES2_RESULTS)/1_2_yosys.sdc
+	$(LANES2_FLOW) do-1_synth
+
+$(LANES2_RESULTS)/2_floorplan.odb: $(LANES2_STAMPS)/floorplan.sum
+	$(LANES2_FLOW) do-floorplan
+
+$(LANES2_RESULTS)/3_place.odb: $(LANES2_STAMPS)/place.sum
+	$(LANES2_FLOW) do-place
+
+$(LANES2_RESULTS)/4_cts.odb: $(LANES2_STAMPS)/cts.sum
+	$(LANES2_FLOW) do-cts
+
+$(LANES2_RESULTS)/5_1_grt.odb: $(LANES2_STAMPS)/groute.sum
+	$(LANES2_FLOW) do-5_1_grt
+
+$(LANES2_RESULTS)/5_route.odb: $(LANES2_STAMPS)/route.sum
+	$(LANES2_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LANES2_RESULTS)/6_final.odb: $(LANES2_STAMPS)/final.sum
+	$(LANES2_FLOW) do-finish
+
+$(LANES2_RESULTS)/6_final.v: $(LANES2_RESULTS)/6_final.odb ;
+
+$(LANES2_RESULTS)/%.def: $(LANES2_RESULTS)/%.odb
+	$(call write_def,$<,$@)
+
+$(LANES2_RESULTS)/6_final.gds: $(LANES2_RESULTS)/6_final.odb
+	$(LANES2_FLOW) do-gds
+
+LANES2_LATEST_DEF = $(lastword $(sort $(wildcard $(LANES2_RESULTS)/[2-6]_*.def)))
+lanes2-picture:
+	LAYOUT_DEF=$(LANES2_LATEST_DEF) PICTURE=$(LANES2_DIR)/layout.png $(call picture,flow/picture.tcl)
+
+lanes2-clean:
+	rm -rf $(LANES2_DIR)
+
 clean:
 	rm -rf $(FLOW_DIR)
 

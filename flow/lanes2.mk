@@ -1,0 +1,20 @@
+# wsg_slice_lanes2 flow settings, on top of the four-lane ones
+
+# Floorplan
+# Until the derivative's RTL freeze the placed cell area is the plan's
+# estimate for two lanes. It must be set before the four-lane settings are
+# read, since they size the outline from it.
+export PLACED_CELL_AREA ?= 5800
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Design
+export DESIGN_NAME = wsg_slice_lanes2
+export DESIGN_NICKNAME = wsg_slice_lanes2
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(WSG_ROOT)/flow/lanes2_macros.tcl
+export POST_MACRO_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_regions.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/lanes2_pins.tcl
