@@ -16,8 +16,8 @@ module wsg_drain #(
   output logic             drain_busy,
   output logic             core_busy_q,
 
-  output logic [LANES-1:0] lane_read_q,
-  output logic [LANES-1:0] lane_clear_q,
+  output logic [3:0]       lane_read_q,
+  output logic [3:0]       lane_clear_q,
   output logic [7:0]       bank_addr_q,
 
   input  logic [255:0]     beat_data,
@@ -41,6 +41,10 @@ module wsg_drain #(
   logic       final_step;
   logic [1:0] read_slot;
   logic [1:0] clear_slot;
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "wsg_drain supports LANES = 2 or 4");
+  end
 
   // beat information beside the read, then the capture, then the east register
   logic [2:0] beat_valid_q;
@@ -98,15 +102,16 @@ module wsg_drain #(
 
   assign drain_busy = run_q && !all_q;
 
-  // bank commands for the next cycle
+  // Bank commands for the next cycle, one per slot. At two lanes each lane
+  // takes the commands of its two slots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_read_q <= '0;
       lane_clear_q <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_read_q[lane] <= read_now && (read_slot == 2'(lane));
-        lane_clear_q[lane] <= clear_now && (all_q || (clear_slot == 2'(lane)));
+      for (int slot = 0; slot < 4; slot++) begin
+        lane_read_q[slot] <= read_now && (read_slot == 2'(slot));
+        lane_clear_q[slot] <= clear_now && (all_q || (clear_slot == 2'(slot)));
       end
     end
   end

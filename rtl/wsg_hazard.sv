@@ -2,7 +2,9 @@
 // The causes are the post-reset clear, a drain with the flush before it, a table access
 // or load mode, and the read-after-write hazard between two visibilities on one slot.
 // The copies change only at the edge into an even cycle, so every stall starts and ends
-// on an even phase and keeps the bank read and write phases apart.
+// on an even phase and keeps the bank read and write phases apart. At two lanes a slot is
+// read again 33 cycles after its last read, long after its write-back, so the hazard
+// cause is left out there.
 
 module wsg_hazard #(
   parameter int LANES = 4
@@ -43,6 +45,7 @@ module wsg_hazard #(
   localparam logic [2:0] CLASS_DRAIN  = 3'd4;
   localparam logic [2:0] CLASS_TABLE  = 3'd5;
   localparam logic [2:0] CLASS_CLEAR  = 3'd6;
+  localparam bit         HAZARD_HOLD  = (LANES == 4);
 
   logic              stall_q;
   logic [2:0]        cause_q;
@@ -64,6 +67,10 @@ module wsg_hazard #(
 
   logic signed [5:0] u_step;
   logic signed [5:0] v_step;
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "wsg_hazard supports LANES = 2 or 4");
+  end
 
   // Hold needed by the next visibility. When its v is 7 above its predecessor's, its
   // row 0 meets the predecessor's row 7, and the closed form below is the maximum of
@@ -92,7 +99,7 @@ module wsg_hazard #(
   assign hazard_need = {pre_pairs, 1'b0};
   assign hazard_cycles = (hazard_need > gap) ? hazard_need - gap : 3'd0;
   assign hazard_start = pre_first && advance && (hazard_cycles != 3'd0);
-  assign hazard_cause = hazard_start || (hazard_left_q > 3'd1);
+  assign hazard_cause = HAZARD_HOLD && (hazard_start || (hazard_left_q > 3'd1));
 
   assign drain_start = pre_event && advance;
   assign drain_cause = drain_start || drain_busy;

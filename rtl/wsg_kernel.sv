@@ -4,15 +4,21 @@
 // first. Each started visibility, or drain event, becomes a run of slots that moves in
 // lockstep through stages P0 to P10 on the head clock, P10 being the lanes' read cycle.
 //
-// Cycle plan, for slot s of a visibility in P0 in head cycle s: one multiplier makes the
-// row weight of row s/4 for lane s mod 4, with half products in P1, the product in P2 and
-// the rounded weight in P3, where the lane strobes are raised. The issue side loads the
-// visibility's u taps at P7, turns slot s into two bank addresses and two u taps at P8,
-// holds them at P9 for the broadcast, and the lanes read at P10. A visibility starts on an
-// odd phase, so slot 0 is in P0, and later in P10, on an even one.
+// Cycle plan, for step s of a visibility in P0 in head cycle s: one multiplier makes the
+// row weight of row (s mod 32)/4 for lane s mod 4, with half products in P1, the product
+// in P2 and the rounded weight in P3, where the lane strobes are raised. The issue side
+// loads the visibility's u taps at P7, turns step s into two bank addresses and two u taps
+// at P8, holds them at P9 for the broadcast, and the lanes read at P10. A visibility starts
+// on an odd phase, so step 0 is in P0, and later in P10, on an even one.
+//
+// Four lanes take 32 steps, one slot each. Two lanes take 64, lane j working on slot 2j in
+// steps 0 to 31 and on slot 2j+1 in steps 32 to 63 with the same addresses, so the row
+// weight of step s goes to lane s mod 4 for slot 2(s mod 4) + s/32, and steps with s mod 4
+// of 2 or 3 strobe no lane.
 
 module wsg_kernel #(
-  parameter int LANES = 4
+  parameter int  LANES     = 4,
+  localparam int PAIR_BITS = (LANES == 2) ? 2 : 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -54,7 +60,7 @@ module wsg_kernel #(
   output logic [31:0]      data_iq,
   output logic             data_strobe,
   output logic             lane_valid,
-  output logic             lane_pair,
+  output logic [PAIR_BITS-1:0] lane_pair,
   output logic [7:0]       lane_addr_a,
   output logic [7:0]       lane_addr_b,
   output logic [15:0]      lane_utap_a,
@@ -75,6 +81,8 @@ module wsg_kernel #(
   localparam logic [1:0] SLOT_VIS   = 2'd1;
   localparam logic [1:0] SLOT_EVENT = 2'd2;
   localparam int         LAST_STAGE = 10;
+  localparam int         STEP_BITS  = (LANES == 2) ? 6 : 5;
+  localparam logic [STEP_BITS-1:0] LAST_STEP = '1;
 
   logic              head_clk;
   logic              table_clk;
@@ -142,7 +150,7 @@ module wsg_kernel #(
   logic              take_drop;
   logic              front_release;
   logic [1:0]        p0_kind_q;
-  logic [4:0]        p0_slot_q;
+  logic [STEP_BITS-1:0] p0_slot_q;
   logic              after_pending_q;
   logic [7:0]        after_base_q;
   logic [1:0]        pairs_q;
@@ -158,7 +166,7 @@ module wsg_kernel #(
   logic [3:0][15:0]  lane_weight;
 
   // row weights
-  logic [4:0]        next_slot;
+  logic [STEP_BITS-1:0] next_slot;
   logic [15:0]       row_vtap_q;
   logic [15:0]       row_weight_q;
   logic [23:0]       weight_low_q;
@@ -175,8 +183,8 @@ module wsg_kernel #(
   logic [7:0][15:0]  issue_utap_q;
   logic [4:0]        issue_u_q;
   logic [4:0]        issue_v_q;
-  logic [4:0]        issue_slot_q;
-  logic [4:0]        slot_index;
+  logic [STEP_BITS-1:0] issue_slot_q;
+  logic [STEP_BITS-1:0] slot_index;
   logic              slot_pair;
   logic              slot_half;
   logic [1:0]        offset_a;
@@ -195,6 +203,18 @@ module wsg_kernel #(
     rounded = full[31:15] + {16'd0, carry};
     return rounded[16] ? 16'hffff : rounded[15:0];
   endfunction
+
+  // slot whose row weight a step makes
+  function automatic logic [1:0] weight_slot(input logic [STEP_BITS-1:0] step);
+    if (LANES == 2) begin
+      return {step[0], step[STEP_BITS-1]};
+    end
+    return step[1:0];
+  endfunction
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "wsg_kernel supports LANES = 2 or 4");
+  end
 
   // head clock, open in reset so the head's control flops see it
   wsg_clock_gate u_head_gate (
@@ -248,7 +268,7 @@ module wsg_kernel #(
 
   // A new run of slots starts only in an odd cycle, after the last slot of a
   // visibility or the bubble that follows an event.
-  assign p0_continue = (p0_kind_q == SLOT_VIS) && (p0_slot_q != 5'd31);
+  assign p0_continue = (p0_kind_q == SLOT_VIS) && (p0_slot_q != LAST_STEP);
   assign p0_open = !p0_continue && (p0_kind_q != SLOT_EVENT) && phase_q;
   assign take_after = p0_open && after_pending_q;
   assign take_retire = p0_open && !after_pending_q && need_retire;
@@ -394,21 +414,21 @@ module wsg_kernel #(
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
       p0_kind_q <= SLOT_NONE;
-      p0_slot_q <= 5'd0;
+      p0_slot_q <= '0;
       after_pending_q <= 1'b0;
     end else begin
       if (p0_continue) begin
         p0_kind_q <= SLOT_VIS;
-        p0_slot_q <= p0_slot_q + 5'd1;
+        p0_slot_q <= p0_slot_q + 1'b1;
       end else if (take_after || take_retire || take_drop) begin
         p0_kind_q <= SLOT_EVENT;
-        p0_slot_q <= 5'd0;
+        p0_slot_q <= '0;
       end else if (take_vis) begin
         p0_kind_q <= SLOT_VIS;
-        p0_slot_q <= 5'd0;
+        p0_slot_q <= '0;
       end else begin
         p0_kind_q <= SLOT_NONE;
-        p0_slot_q <= 5'd0;
+        p0_slot_q <= '0;
       end
 
       if (take_after) begin
@@ -474,7 +494,7 @@ module wsg_kernel #(
 
   // Row weights, one lane a cycle. The operands of each slot are picked a cycle
   // ahead, so the multiplier starts from flops.
-  assign next_slot = p0_slot_q + 5'd1;
+  assign next_slot = p0_slot_q + 1'b1;
 
   always_ff @(posedge head_clk) begin
     if (take_vis) begin
@@ -482,7 +502,7 @@ module wsg_kernel #(
       row_weight_q <= lane_weight[0];
     end else begin
       row_vtap_q <= current_vtap_q[next_slot[4:2]];
-      row_weight_q <= current_weight_q[next_slot[1:0]];
+      row_weight_q <= current_weight_q[weight_slot(next_slot)];
     end
   end
 
@@ -508,7 +528,7 @@ module wsg_kernel #(
   end
 
   always_ff @(posedge head_clk) begin
-    first_q[1] <= (p0_slot_q == 5'd0);
+    first_q[1] <= (p0_slot_q == '0);
     for (int stage = 2; stage <= LAST_STAGE; stage++) begin
       first_q[stage] <= first_q[stage-1];
     end
@@ -538,7 +558,7 @@ module wsg_kernel #(
     end
   end
 
-  assign slot_index = first_q[8] ? 5'd0 : issue_slot_q;
+  assign slot_index = first_q[8] ? '0 : issue_slot_q;
   assign slot_pair = slot_index[0];
   assign slot_half = slot_index[1];
 
@@ -553,22 +573,22 @@ module wsg_kernel #(
 
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
-      issue_slot_q <= 5'd0;
+      issue_slot_q <= '0;
       lane_valid <= 1'b0;
       last_q[9] <= 1'b0;
       last_q[10] <= 1'b0;
     end else begin
       if (kind_q[8] == SLOT_VIS) begin
-        issue_slot_q <= slot_index + 5'd1;
+        issue_slot_q <= slot_index + 1'b1;
       end
       lane_valid <= (kind_q[8] == SLOT_VIS);
-      last_q[9] <= (kind_q[8] == SLOT_VIS) && (slot_index == 5'd31);
+      last_q[9] <= (kind_q[8] == SLOT_VIS) && (slot_index == LAST_STEP);
       last_q[10] <= last_q[9];
     end
   end
 
   always_ff @(posedge head_clk) begin
-    lane_pair <= slot_pair;
+    lane_pair <= PAIR_BITS'({slot_index[STEP_BITS-1], slot_pair});
     lane_addr_a <= {row, column_group_a};
     lane_addr_b <= {row, column_group_b};
     lane_utap_a <= issue_utap_q[tap_a];

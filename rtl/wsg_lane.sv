@@ -1,8 +1,10 @@
-// Layer lane: weighted visibility, lane products and the read-modify-write of one slot.
+// Layer lane: weighted visibility, lane products and the read-modify-write of its slots.
 // Its head takes the broadcast into its own registers and runs on a clock gated by the
 // lane's stall copy. The tail behind the read never stalls, so a write always lands
-// exactly five cycles after its read, and the four banks' read data is captured in the
-// cycle after each read for the adders and for the drain.
+// exactly five cycles after its read, and each bank's read data is captured in the
+// cycle after each read for the adders and for the drain. Four lanes hold one slot and
+// four banks each. Two lanes hold two slots and eight banks each, banks 4 to 7 being
+// the second slot's, and the broadcast pair index then also names the slot.
 //
 // Cycle plan for row y, counted in head cycles from the slot-0 cycle of the kernel:
 // the row weight reaches bcast_weight_q by cycle 4y+7 in every lane, the weighted
@@ -12,7 +14,12 @@
 // holding register), adds in t+3, moves the sum to its bank's write register in t+4
 // and writes in t+5.
 
-module wsg_lane (
+module wsg_lane #(
+  parameter int  LANES     = 4,
+  localparam int SLOTS     = 4 / LANES,
+  localparam int BANKS     = 4 * SLOTS,
+  localparam int PAIR_BITS = SLOTS
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -25,14 +32,14 @@ module wsg_lane (
   input  logic         data_strobe,
 
   input  logic         lane_valid,
-  input  logic         lane_pair,
+  input  logic [PAIR_BITS-1:0] lane_pair,
   input  logic [7:0]   lane_addr_a,
   input  logic [7:0]   lane_addr_b,
   input  logic [15:0]  lane_utap_a,
   input  logic [15:0]  lane_utap_b,
 
-  input  logic         drain_read,
-  input  logic         drain_clear,
+  input  logic [SLOTS-1:0] drain_read,
+  input  logic [SLOTS-1:0] drain_clear,
   input  logic [7:0]   drain_addr,
 
   input  logic [255:0] beat_in,
@@ -46,7 +53,7 @@ module wsg_lane (
   logic [31:0]        bcast_data_q;
   logic               bcast_row_q;
   logic               bcast_valid_q;
-  logic               bcast_pair_q;
+  logic [PAIR_BITS-1:0] bcast_pair_q;
   logic [1:0][7:0]    bcast_addr_q;
   logic [1:0][15:0]   bcast_utap_q;
 
@@ -59,44 +66,45 @@ module wsg_lane (
   // tail, word 0 is the even bank of the pair and word 1 the odd one
   logic               fire;
   logic               issued_valid_q;
-  logic               issued_pair_q;
+  logic [PAIR_BITS-1:0] issued_pair_q;
   logic [1:0][7:0]    issued_addr_q;
   logic [1:0][17:0]   issued_weighted_q;
   logic [1:0][15:0]   issued_utap_q;
 
   logic               partial_valid_q;
-  logic               partial_pair_q;
+  logic [PAIR_BITS-1:0] partial_pair_q;
   logic [1:0][7:0]    partial_addr_q;
   logic [15:0][21:0]  partial_q;
 
   logic               product_valid_q;
   logic [1:0][7:0]    product_addr_q;
-  logic               product_pair_q;
+  logic [PAIR_BITS-1:0] product_pair_q;
   logic [3:0][23:0]   product_q;
   logic [3:0]         product_round_q;
   logic [1:0][63:0]   old_q;
 
   logic               sum_valid_q;
-  logic               sum_pair_q;
+  logic [PAIR_BITS-1:0] sum_pair_q;
   logic [1:0][7:0]    sum_addr_q;
   logic [1:0][63:0]   sum_q;
 
-  logic [3:0]         write_valid_q;
-  logic [3:0][7:0]    write_addr_q;
-  logic [3:0][63:0]   write_data_q;
+  logic [BANKS-1:0]        write_valid_q;
+  logic [BANKS-1:0][7:0]   write_addr_q;
+  logic [BANKS-1:0][63:0]  write_data_q;
 
-  // banks
-  logic [3:0]         bank_read;
-  logic [3:0]         bank_ce;
-  logic [3:0]         bank_we;
-  logic [3:0][7:0]    bank_addr;
-  logic [3:0][63:0]   bank_wdata;
-  logic [3:0][63:0]   bank_rdata;
-  logic [3:0]         read_last_q;
-  logic [3:0][63:0]   hold_q;
-  logic               drain_access;
-  logic               drain_step_q;
-  logic               drain_select_q;
+  // banks, four a slot
+  logic [BANKS-1:0]        bank_read;
+  logic [BANKS-1:0]        bank_ce;
+  logic [BANKS-1:0]        bank_we;
+  logic [BANKS-1:0][7:0]   bank_addr;
+  logic [BANKS-1:0][63:0]  bank_wdata;
+  logic [BANKS-1:0][63:0]  bank_rdata;
+  logic [BANKS-1:0]        read_last_q;
+  logic [BANKS-1:0][63:0]  hold_q;
+  logic [SLOTS-1:0]        drain_access;
+  logic [SLOTS-1:0]        drain_step_q;
+  logic [SLOTS-1:0]        drain_select_q;
+  logic [255:0]            slot_beat;
 
   function automatic logic [17:0] round_weighted(input logic [31:0] full);
     logic carry;
@@ -121,6 +129,10 @@ module wsg_lane (
     cell_q = (total_q[32] != total_q[31]) ? {total_q[32], {31{!total_q[32]}}} : total_q[31:0];
     return {cell_q, cell_i};
   endfunction
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "wsg_lane supports LANES = 2 or 4");
+  end
 
   // head clock, open in reset so the head's control flops see it
   wsg_clock_gate u_head_gate (
@@ -265,10 +277,10 @@ module wsg_lane (
   // write-back registers at the banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid_q <= 4'b0000;
+      write_valid_q <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        write_valid_q[b] <= sum_valid_q && (sum_pair_q == b[1]);
+      for (int b = 0; b < BANKS; b++) begin
+        write_valid_q[b] <= sum_valid_q && (sum_pair_q == PAIR_BITS'(b / 2));
       end
     end
   end
@@ -276,8 +288,8 @@ module wsg_lane (
   // The write data is zero whenever no write-back is due, so it drives the bank pins
   // directly and also serves the drain's clearing writes.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (sum_valid_q && (sum_pair_q == b[1])) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (sum_valid_q && (sum_pair_q == PAIR_BITS'(b / 2))) begin
         write_addr_q[b] <= sum_addr_q[b % 2];
         write_data_q[b] <= sum_q[b % 2];
       end else begin
@@ -287,16 +299,16 @@ module wsg_lane (
   end
 
   // bank ports
-  assign drain_access = drain_read || drain_clear;
+  assign drain_access = drain_read | drain_clear;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_read[b] = fire && (bcast_pair_q == b[1]);
-      bank_ce[b] = bank_read[b] || write_valid_q[b] || drain_access;
-      bank_we[b] = write_valid_q[b] || drain_clear;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_read[b] = fire && (bcast_pair_q == PAIR_BITS'(b / 2));
+      bank_ce[b] = bank_read[b] || write_valid_q[b] || drain_access[b / 4];
+      bank_we[b] = write_valid_q[b] || drain_clear[b / 4];
       if (write_valid_q[b]) begin
         bank_addr[b] = write_addr_q[b];
-      end else if (drain_access) begin
+      end else if (drain_access[b / 4]) begin
         bank_addr[b] = drain_addr;
       end else begin
         bank_addr[b] = bcast_addr_q[b % 2];
@@ -341,17 +353,56 @@ module wsg_lane (
     .rdata (bank_rdata[3])
   );
 
+  // the second slot's banks
+  if (SLOTS == 2) begin : g_second_slot
+    wsg_sram_256x64 u_bank_4 (
+      .clk   (clk),
+      .ce    (bank_ce[4]),
+      .we    (bank_we[4]),
+      .addr  (bank_addr[4]),
+      .wdata (bank_wdata[4]),
+      .rdata (bank_rdata[4])
+    );
+
+    wsg_sram_256x64 u_bank_5 (
+      .clk   (clk),
+      .ce    (bank_ce[5]),
+      .we    (bank_we[5]),
+      .addr  (bank_addr[5]),
+      .wdata (bank_wdata[5]),
+      .rdata (bank_rdata[5])
+    );
+
+    wsg_sram_256x64 u_bank_6 (
+      .clk   (clk),
+      .ce    (bank_ce[6]),
+      .we    (bank_we[6]),
+      .addr  (bank_addr[6]),
+      .wdata (bank_wdata[6]),
+      .rdata (bank_rdata[6])
+    );
+
+    wsg_sram_256x64 u_bank_7 (
+      .clk   (clk),
+      .ce    (bank_ce[7]),
+      .we    (bank_we[7]),
+      .addr  (bank_addr[7]),
+      .wdata (bank_wdata[7]),
+      .rdata (bank_rdata[7])
+    );
+  end
+
   // read data capture, one cycle after each read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_last_q <= 4'b0000;
+      read_last_q <= '0;
     end else begin
       read_last_q <= bank_ce & ~bank_we;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       if (read_last_q[b]) begin
         hold_q[b] <= bank_rdata[b];
       end
@@ -361,21 +412,29 @@ module wsg_lane (
   // drain beat, joined with the lanes to the west
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_step_q <= 1'b0;
-      drain_select_q <= 1'b0;
+      drain_step_q <= '0;
+      drain_select_q <= '0;
     end else begin
       drain_step_q <= drain_read;
       drain_select_q <= drain_step_q;
     end
   end
 
-  assign beat_out = beat_in | ({hold_q[3], hold_q[2], hold_q[1], hold_q[0]} & {256{drain_select_q}});
+  always_comb begin
+    slot_beat = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_beat = slot_beat | ({hold_q[4*slot+3], hold_q[4*slot+2], hold_q[4*slot+1], hold_q[4*slot]}
+                               & {256{drain_select_q[slot]}});
+    end
+  end
+
+  assign beat_out = beat_in | slot_beat;
 
   // a bank is never read and written in one cycle
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((bank_read & write_valid_q) == 4'b0000);
-      assert (!(drain_access && (fire || (|write_valid_q))));
+      assert ((bank_read & write_valid_q) == '0);
+      assert (!((|drain_access) && (fire || (|write_valid_q))));
     end
   end
 
@@ -383,7 +442,7 @@ module wsg_lane (
   // later, and no write-back comes without that read. A reset is at least 16
   // cycles long, so a lane out of reset now and five cycles ago was out of it
   // in between.
-  for (genvar b = 0; b < 4; b++) begin : g_write_back_check
+  for (genvar b = 0; b < BANKS; b++) begin : g_write_back_check
     assert property (@(posedge clk) disable iff (!rst_n)
       $past(rst_n, 5) |-> (write_valid_q[b] == $past(bank_read[b], 5)))
       else $error("lane bank %0d: write-back not exactly five cycles after its read", b);
