@@ -1,4 +1,4 @@
-# Floorplan, pin, layer and scan-chain targets of a placed wsg_slice
+# Floorplan, pin, layer and scan-chain targets of a placed slice, four lanes or two
 
 foreach name {DEF FLOW_CONFIG SCAN_CHAINS} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -195,6 +195,30 @@ foreach inst $banks {
   set bank_x0 [expr {min($bank_x0, [lindex [box_of $inst] 0])}]
 }
 
+# Lanes and their stripes
+# A bank's stripe follows from its name. Lane j holds slots jS to jS + S - 1,
+# S = 4 / lanes, and its bank b belongs to slot jS + b div 4, each slot's
+# four banks making one stripe counted from the west. The two-lane slice has
+# no west column in the bank rows, and its APB pins stand over stripe 0's
+# channel instead of the west column.
+set stripe_of_bank [dict create]
+set bank_of [dict create]
+foreach inst $banks {
+  if {[regexp {^u_lane_([0-9]+)\..*u_bank_([0-9]+)\.} [plain_name $inst] -> lane bank]} {
+    set lanes($lane) 1
+    dict set bank_of $inst [list $lane $bank]
+  }
+}
+set lane_count [array size lanes]
+set slots_per_lane [expr {$lane_count > 0 ? 4 / $lane_count : 1}]
+foreach inst $banks {
+  if {[dict exists $bank_of $inst]} {
+    lassign [dict get $bank_of $inst] lane bank
+    dict set stripe_of_bank $inst [expr {$lane * $slots_per_lane + $bank / 4}]
+  }
+}
+set two_lanes [expr {$lane_count == 2}]
+
 # The table stands flush west in the central band between the bank rows,
 # its pins facing east into the band.
 set band_y0 $core_y0
@@ -214,8 +238,9 @@ if {$table eq ""} {
   lassign [neighbour $table east] facing gap
   set west_flush [expr {abs($x0 - $core_x0) <= $edge_tolerance}]
   set in_band [expr {$y0 >= $band_y0 - $edge_tolerance && $y1 <= $band_y1 + $edge_tolerance}]
-  set ok [expr {[inside_core $table] && $west_flush && $in_band
-                && [$table getOrient] eq "MY" && $x1 <= $bank_x0 && $gap >= $channel_min}]
+  set top_level [expr {abs($y1 - $band_y1) <= $edge_tolerance}]
+  set ok [expr {[inside_core $table] && $west_flush && $in_band && $top_level
+                && [$table getOrient] eq "MY" && ($two_lanes || $x1 <= $bank_x0) && $gap >= $channel_min}]
   set facing_text [expr {$facing eq "" ? "open band" : [format "a %.2f um channel" $gap]}]
   result $ok kernel_table [format "%s: west edge at %.2f um, band %.2f to %.2f um, y %.2f to %.2f um, %s, pins face %s" \
     [plain_name $table] $x0 $band_y0 $band_y1 $y0 $y1 [$table getOrient] $facing_text]
@@ -243,6 +268,68 @@ foreach inst $banks {
     }
   }
   result $ok grid_bank $figure
+}
+
+# Each stripe holds the four banks of its slot, banks b mod 4 = 0 and 1 in
+# the north row, the even bank west of the channel. Stripes follow each other
+# from the west, back to back about 1 um apart.
+set back_gap_min 0.5
+set back_gap_max 2.0
+set stripe_count [expr {$lane_count * $slots_per_lane}]
+for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
+  set members {}
+  dict for {inst index} $stripe_of_bank {
+    if {$index == $stripe} {
+      lappend members $inst
+    }
+  }
+  set ok [expr {[llength $members] == 4}]
+  set west 1e9
+  set east -1e9
+  set faults {}
+  foreach inst $members {
+    lassign [dict get $bank_of $inst] lane bank
+    lassign [box_of $inst] x0 y0 x1 y1
+    set west [expr {min($west, $x0)}]
+    set east [expr {max($east, $x1)}]
+    set edge [expr {$bank % 4 < 2 ? "north" : "south"}]
+    set orient [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+    if {[edge_of $inst] ne $edge || [$inst getOrient] ne $orient} {
+      lappend faults "bank $bank [edge_of $inst] [$inst getOrient]"
+    }
+  }
+  foreach inst $members {
+    lassign [dict get $bank_of $inst] lane bank
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {($bank % 2 == 0 && $x0 > $west + $edge_tolerance) || ($bank % 2 == 1 && $x1 < $east - $edge_tolerance)} {
+      lappend faults "bank $bank off the stripe's side"
+    }
+  }
+  set stripe_west($stripe) $west
+  set stripe_east($stripe) $east
+  set figure [format "stripe %d: %d banks, x %.2f to %.2f um" $stripe [llength $members] $west $east]
+  if {$stripe > 0} {
+    set gap [expr {$west - $stripe_east([expr {$stripe - 1}])}]
+    if {$gap < $back_gap_min || $gap > $back_gap_max} {
+      lappend faults [format "%.2f um from stripe %d" $gap [expr {$stripe - 1}]]
+    }
+    append figure [format ", %.2f um east of stripe %d" $gap [expr {$stripe - 1}]]
+  }
+  if {[llength $faults]} {
+    set ok 0
+    append figure ", [join $faults {; }]"
+  }
+  result $ok stripe $figure
+}
+
+# West column in the bank rows: none at two lanes, tapped rows at four
+if {$stripe_count > 0} {
+  set column [expr {$stripe_west(0) - $core_x0}]
+  if {$two_lanes} {
+    result [expr {$column <= $edge_tolerance}] west_column [format "%.2f um west of stripe 0 (target none)" $column]
+  } else {
+    result [expr {$column >= $channel_min}] west_column [format "%.2f um west of stripe 0 (target 14 or more)" $column]
+  }
 }
 
 # Keep-outs beside macros
@@ -350,22 +437,29 @@ foreach inst $banks {
   }
 }
 
-proc over_channel {x} {
-  foreach channel $::channels {
-    if {$x > [lindex $channel 0] && $x < [lindex $channel 1]} {
-      return 1
-    }
-  }
-  return 0
+proc over_channel {x channel} {
+  return [expr {$x > [lindex $channel 0] && $x < [lindex $channel 1]}]
 }
 
-set groups {
-  s_axis   {s_axis_*}                  west
-  m_drain  {m_drain_*}                 east
-  apb      {apb_* pclk presetn}        north_west
-  scan     {scan_*}                    north_east
-  clock    {clk rst_n}                 north_channel
+# the channel nearest the middle of the north edge takes the clock
+set channels [lsort -real -index 0 $channels]
+set centre_channel ""
+foreach channel $channels {
+  set distance [expr {abs(([lindex $channel 0] + [lindex $channel 1]) / 2.0 - $mid_x)}]
+  if {$centre_channel eq "" || $distance < $centre_distance} {
+    set centre_channel $channel
+    set centre_distance $distance
+  }
 }
+set first_channel [lindex $channels 0]
+
+set groups [list \
+  s_axis   {s_axis_*}                  west \
+  m_drain  {m_drain_*}                 east \
+  apb      {apb_* pclk presetn}        [expr {$two_lanes ? "north_first_channel" : "north_west"}] \
+  scan     {scan_*}                    north_east \
+  clock    {clk rst_n}                 north_centre_channel]
+set stream_pins {}
 foreach {group patterns rule} $groups {
   set count($group) 0
   set misplaced($group) {}
@@ -422,20 +516,23 @@ foreach bterm [$block getBTerms] {
     east {set ok $east}
     north_west {set ok [expr {$north && $x < $mid_x}]}
     north_east {set ok [expr {$north && $x > $mid_x}]}
-    north_channel {set ok [expr {$north && [over_channel $x]}]}
+    north_first_channel {set ok [expr {$north && [llength $first_channel] && [over_channel $x $first_channel]}]}
+    north_centre_channel {set ok [expr {$north && [llength $centre_channel] && [over_channel $x $centre_channel]}]}
+  }
+  if {$group eq "s_axis"} {
+    lappend stream_pins [list $plain [expr {($y0 + $y1) / 2.0}] [[$box getTechLayer] getName]]
   }
   if {!$ok} {
     lappend misplaced($group) [format "%s at (%.2f, %.2f)" $plain $x [expr {($y0 + $y1) / 2.0}]]
   }
 }
 
-set rule_text {
-  s_axis "west edge"
-  m_drain "east edge"
-  apb "north edge, west half"
-  scan "north edge, east half"
-  clock "north edge, over a channel between north banks"
-}
+set rule_text [list \
+  s_axis "west edge" \
+  m_drain "east edge" \
+  apb [expr {$two_lanes ? "north edge, over stripe 0's channel" : "north edge, west half"}] \
+  scan "north edge, east half" \
+  clock "north edge, over the channel nearest the middle"]
 foreach {group patterns rule} $groups {
   set bad $misplaced($group)
   set figure "$count($group) pins on the [dict get $rule_text $group]"
@@ -450,6 +547,40 @@ foreach {group patterns rule} $groups {
 result [expr {[llength $unassigned] == 0}] pins_other \
   "[llength $unassigned] pins without a side rule [lrange $unassigned 0 4]"
 
+# Stream pins by height
+# The table blocks M1 to M4, so a stream pin in front of it is on M6 and
+# every other one on M4. At two lanes the pins span the whole band, at four
+# they stay below the table.
+if {$table ne "" && [llength $stream_pins]} {
+  lassign [box_of $table] table_x0 table_y0 table_x1 table_y1
+  set wrong {}
+  set high_count 0
+  foreach pin $stream_pins {
+    lassign $pin name y layer
+    set in_front [expr {$y >= $table_y0 && $y <= $table_y1}]
+    set wanted [expr {$in_front ? "M6" : "M4"}]
+    incr high_count $in_front
+    if {$layer ne $wanted} {
+      lappend wrong "$name on $layer"
+    }
+  }
+  result [expr {[llength $wrong] == 0}] stream_layers \
+    "$high_count pins in front of the table on M6, the rest on M4, wrong: [llength $wrong] [lrange $wrong 0 4]"
+
+  set heights [lsort -real [lmap pin $stream_pins {lindex $pin 1}]]
+  set lowest [lindex $heights 0]
+  set highest [lindex $heights end]
+  set span_margin 3.0
+  if {$two_lanes} {
+    set ok [expr {$lowest <= $band_y0 + $span_margin && $highest >= $band_y1 - $span_margin}]
+    set target [format "the band %.2f to %.2f um within %.1f um" $band_y0 $band_y1 $span_margin]
+  } else {
+    set ok [expr {$highest < $table_y0}]
+    set target [format "below the table at %.2f um" $table_y0]
+  }
+  result $ok stream_span [format "pins from %.2f to %.2f um (target %s)" $lowest $highest $target]
+}
+
 # Routing layers
 result [expr {[llength $high_pins] == 0}] pin_layers \
   "[llength $high_pins] pins above $top_layer [lrange $high_pins 0 4]"
@@ -459,6 +590,155 @@ set setting [exec make --no-print-directory -s -f $::env(FLOW_HOME)/Makefile \
 regexp {MAX_ROUTING_LAYER\s*[:=]\s*(\S+)} $setting -> max_routing
 result [expr {[info exists max_routing] && $max_routing eq $top_layer}] max_routing_layer \
   "[expr {[info exists max_routing] ? $max_routing : {unreadable}}] in the flow settings"
+
+# Unit places at two lanes
+# Registers are found by name. Each stripe's read holding and write
+# registers stand in its channel. A per-bank register vector holds one field
+# a bank, banks 0 up from the low end, so a bit's bank is its index over the
+# field width. The drain's east registers stand in the east column within
+# the band, lane j's registers in the band under its two stripes with the
+# tail between their channels, APB and the crossing at the north end of
+# stripe 0's channel, and ingress, the core reset synchronizer and the
+# counters in the band east of and below the table, under stripes 0 and 1.
+# The four-lane layout guided only its lanes and units by region, not the
+# channels, so it is not held to these.
+set place_tolerance 0.5
+proc centre_of {inst} {
+  lassign [box_of $inst] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+proc within {value low high} {
+  return [expr {$value >= $low - $::place_tolerance && $value <= $high + $::place_tolerance}]
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend registers [list [plain_name $inst] $inst]
+  }
+}
+
+for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
+  set channel_x0($stripe) -1e9
+  set channel_x1($stripe) 1e9
+}
+dict for {inst stripe} $stripe_of_bank {
+  lassign [dict get $bank_of $inst] lane bank
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {$bank % 2 == 0} {
+    set channel_x0($stripe) [expr {max($channel_x0($stripe), $x1)}]
+  } else {
+    set channel_x1($stripe) [expr {min($channel_x1($stripe), $x0)}]
+  }
+}
+
+set bank_fields {hold_q write_valid_q write_addr_q write_data_q read_last_q}
+set field_bits [dict create]
+foreach entry $registers {
+  if {[regexp {^u_lane_([0-9]+)\.([a-z_]+)\[([0-9]+)\]} [lindex $entry 0] -> lane field index]
+      && $field in $bank_fields} {
+    dict incr field_bits "$lane $field"
+  }
+}
+set banks_per_lane [expr {4 * $slots_per_lane}]
+for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
+  set stripe_total($stripe) 0
+  set stripe_outside($stripe) {}
+}
+foreach entry $registers {
+  lassign $entry name inst
+  if {![regexp {^u_lane_([0-9]+)\.([a-z_]+)\[([0-9]+)\]} $name -> lane field index]
+      || $field ni $bank_fields} {
+    continue
+  }
+  set width [expr {[dict get $field_bits "$lane $field"] / $banks_per_lane}]
+  set stripe [expr {$lane * $slots_per_lane + $index / $width / 4}]
+  if {![info exists stripe_total($stripe)]} {
+    continue
+  }
+  incr stripe_total($stripe)
+  lassign [centre_of $inst] x y
+  if {![within $x $channel_x0($stripe) $channel_x1($stripe)]} {
+    lappend stripe_outside($stripe) $name
+  }
+}
+
+# registers matching one of the patterns, with those outside a test
+proc unit_registers {patterns test} {
+  set total 0
+  set outside {}
+  foreach entry $::registers {
+    lassign $entry name inst
+    set hit 0
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    incr total
+    lassign [centre_of $inst] x y
+    if {![apply [list {x y} $test] $x $y]} {
+      lappend outside $name
+    }
+  }
+  return [list $total $outside]
+}
+
+set stripes_x1 -1e9
+for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
+  set stripes_x1 [expr {max($stripes_x1, $stripe_east($stripe))}]
+}
+if {$two_lanes && $table ne ""} {
+  for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
+    set outside $stripe_outside($stripe)
+    result [expr {$stripe_total($stripe) > 0 && [llength $outside] == 0}] stripe_registers \
+      [format "stripe %d: %d read holding and write registers, %d outside x %.2f to %.2f um %s" \
+        $stripe $stripe_total($stripe) [llength $outside] $channel_x0($stripe) $channel_x1($stripe) \
+        [lrange $outside 0 2]]
+  }
+
+  # the placer's 1 um corridor beside the last stripe counts as east column
+  lassign [unit_registers {{^u_drain\.m_drain_}} \
+    [format {expr {$x >= %f && [within $y %f %f]}} [expr {$stripes_x1 - 1.0}] $band_y0 $band_y1]] total outside
+  result [expr {$total > 0 && [llength $outside] == 0}] drain_east \
+    "$total east stream registers, [llength $outside] outside the east column's band [lrange $outside 0 2]"
+
+  set field_pattern [join $bank_fields |]
+  foreach lane [lsort -integer [array names lanes]] {
+    set west_stripe [expr {$lane * $slots_per_lane}]
+    set east_stripe [expr {$west_stripe + $slots_per_lane - 1}]
+    lassign [unit_registers [list "^u_lane_$lane\\.(?!($field_pattern)\\\[)"] \
+      [format {expr {[within $x %f %f] && [within $y %f %f]}} \
+        $stripe_west($west_stripe) $stripe_east($east_stripe) $band_y0 $band_y1]] total outside
+    result [expr {$total > 0 && [llength $outside] == 0}] lane_band \
+      [format "lane %d: %d registers, %d outside the band under stripes %d and %d %s" \
+        $lane $total [llength $outside] $west_stripe $east_stripe [lrange $outside 0 2]]
+
+    # the tail: lane products and the read-modify-write behind the bank read
+    lassign [unit_registers [list "^u_lane_$lane\\.(partial|product|sum|old)_"] \
+      [format {within $x %f %f} $channel_x0($west_stripe) $channel_x1($east_stripe)]] total outside
+    result [expr {$total > 0 && [llength $outside] == 0}] lane_tail \
+      [format "lane %d: %d tail registers, %d outside the band between the channels at %.2f and %.2f um %s" \
+        $lane $total [llength $outside] $channel_x0($west_stripe) $channel_x1($east_stripe) [lrange $outside 0 2]]
+  }
+
+  lassign [unit_registers {{^u_apb\.} {^u_cdc\.} {^u_apb_reset_sync\.} {^u_status_sync\.}} \
+    [format {expr {[within $x %f %f] && $y >= %f}} \
+      $channel_x0(0) $channel_x1(0) [expr {$band_y1 - $place_tolerance}]]] total outside
+  result [expr {$total > 0 && [llength $outside] == 0}] apb_place \
+    "$total APB and crossing registers, [llength $outside] outside the north end of stripe 0's channel [lrange $outside 0 2]"
+
+  lassign [box_of $table] table_x0 table_y0 table_x1 table_y1
+  lassign [unit_registers {{^u_ingress\.} {^u_core_reset_sync\.} {^u_counters\.}} \
+    [format {expr {[within $y %f %f] && $x <= %f && ($x >= %f || $y <= %f)}} \
+      $band_y0 $band_y1 $stripe_east([expr {$slots_per_lane - 1}]) $table_x1 $table_y0]] total outside
+  result [expr {$total > 0 && [llength $outside] == 0}] ingress_place \
+    "$total ingress, reset and counter registers, [llength $outside] outside the band east of and below the table [lrange $outside 0 2]"
+}
 
 # Clock domains of the registers
 proc find_inst {name} {
@@ -585,11 +865,23 @@ foreach chain [lsort -dictionary [dict keys $chains]] {
   }
   set clk_count [dict get $members clk]
   set pclk_count [dict get $members pclk]
+  set chain_clock($chain) [expr {$pclk_count == 0 ? "clk" : $clk_count == 0 ? "pclk" : "mixed"}]
   set ok [expr {$missing == 0 && [dict get $members none] == 0 && [llength $names] > 0
                 && ($clk_count == 0 || $pclk_count == 0)}]
   result $ok scan_chain "$chain: [llength $names] flops, clk $clk_count, pclk $pclk_count,\
     other [dict get $members none], not found $missing"
 }
+# Chains 0 to 14 hold clk flops and chain 15 the pclk flops, as the
+# constraints of both modes time their ports.
+set wrong_chains {}
+foreach chain [lsort -dictionary [dict keys $chains]] {
+  set wanted [expr {$chain == $chain_count - 1 ? "pclk" : "clk"}]
+  if {$chain_clock($chain) ne $wanted} {
+    lappend wrong_chains "$chain on $chain_clock($chain)"
+  }
+}
+result [expr {[dict size $chains] == $chain_count && [llength $wrong_chains] == 0}] scan_clocks \
+  "chains 0 to [expr {$chain_count - 2}] on clk and [expr {$chain_count - 1}] on pclk, wrong: [llength $wrong_chains] [lrange $wrong_chains 0 4]"
 result [expr {[llength $first_stages] > 0 && [llength $chained_synchronizers] == 0}] scan_synchronizers \
   "[llength $chained_synchronizers] of [llength $synchronizers] synchronizer flops in chains\
   [lrange $chained_synchronizers 0 4]"

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Runs each of the project's own checks on the real design and on a copy with
 # one fault. The good run must not fail the item and the faulty one must.
-# Arguments pick the groups (floorplan xcheck vt timing views), all by default.
+# Arguments pick the groups (floorplan floorplan_lanes2 xcheck vt timing views),
+# all by default.
 
 cd "$(dirname "$0")/../.." || exit 1
 
@@ -14,7 +15,8 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=build/checks/bad
 mkdir -p "$out"
 views=${VIEWS_DIR:-build/flow/base/views}
-groups=${*:-floorplan xcheck vt timing views}
+lanes2_results=${LANES2_RESULTS:-build/flow/lanes2/results/asap7/wsg_slice_lanes2/base}
+groups=${*:-floorplan floorplan_lanes2 xcheck vt timing views}
 passed=0
 failed=0
 
@@ -48,8 +50,14 @@ need() {
 }
 
 floorplan_check() {
-  DEF=$1 SCAN_CHAINS=$2 FLOW_CONFIG=flow/config.mk \
+  DEF=$1 SCAN_CHAINS=$2 FLOW_CONFIG=${4:-flow/config.mk} \
     openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl >"$3" 2>&1
+}
+
+# an edit script of tests/cases on a placed DEF: name, input DEF, output DEF
+layout_case() {
+  IN_DEF=$2 OUT_DEF=$3 openroad -no_init -no_splash -exit "tests/cases/$1.tcl" >"$3.log" 2>&1 \
+    || { fail "$4: the edit did not apply (see $3.log)"; return 1; }
 }
 
 # A copy of the views folder, each view a link to the real one
@@ -82,6 +90,36 @@ for group in $groups; do
     tclsh tests/cases/chain_mixed.tcl "$scan_chains" "$out/chain_mixed.txt"
     floorplan_check "$placed_def" "$out/chain_mixed.txt" "$out/chain_mixed.log"
     expect chain_mixed 'scan_chain ' "$out/floorplan_good.log" "$out/chain_mixed.log"
+    ;;
+  floorplan_lanes2)
+    def=$lanes2_results/3_place.def
+    chains=$lanes2_results/scan_chains.txt
+    need "$def" "$chains" || continue
+    good=$out/lanes2_floorplan_good.log
+    floorplan_check "$def" "$chains" "$good" flow/lanes2.mk
+    # case, edit script, the item that must fail, and MOVE and TO for register_moved
+    while IFS='|' read -r case script item move to; do
+      MOVE=$move TO=$to layout_case "$script" "$def" "$out/lanes2_$case.def" "$case" || continue
+      floorplan_check "$out/lanes2_$case.def" "$chains" "$out/lanes2_$case.log" flow/lanes2.mk
+      expect "lanes2_$case" "$item" "$good" "$out/lanes2_$case.log"
+    done <<'CASES'
+bank_swapped|bank_swapped|stripe +stripe 1:|-|-
+west_column|west_column|west_column |-|-
+table_lowered|table_lowered|kernel_table |-|-
+stream_pin_on_m4|stream_pin_on_m4|stream_layers |-|-
+stream_below_table|stream_below_table|stream_span |-|-
+apb_pin_west|apb_pin_west|pins_apb |-|-
+clock_pin_far_channel|clock_pin_far_channel|pins_clock |-|-
+stripe_register|register_moved|stripe_registers +stripe 1:|u_lane_0.hold_q\[256\]*|u_lane_0.hold_q\[0\]*
+lane_register|register_moved|lane_band +lane 1:|u_lane_1.bcast_valid_q*|u_lane_0.bcast_valid_q*
+tail_register|register_moved|lane_tail +lane 1:|u_lane_1.sum_valid_q*|u_drain.m_drain_valid*
+apb_register|register_moved|apb_place |u_apb.ready_q*|u_kernel.front_valid_q*
+counter_register|register_moved|ingress_place |u_counters.live\[0\]*|u_lane_1.bcast_valid_q*
+drain_register|register_moved|drain_east |u_drain.m_drain_valid*|u_lane_1.bcast_valid_q*
+CASES
+    tclsh tests/cases/chain_swapped.tcl "$chains" "$out/lanes2_chain_swapped.txt"
+    floorplan_check "$def" "$out/lanes2_chain_swapped.txt" "$out/lanes2_chain_swapped.log" flow/lanes2.mk
+    expect lanes2_chain_swapped 'scan_clocks ' "$good" "$out/lanes2_chain_swapped.log"
     ;;
   xcheck)
     tests/xcheck/run.sh >"$out/xcheck_good.log" 2>&1
