@@ -4,7 +4,9 @@
 // A transfer that needs the core becomes one request through the clock-domain
 // handshake, and PREADY stays low until the response comes back.
 
-module wsg_apb (
+module wsg_apb #(
+  parameter int LANES = 4
+) (
   input  logic        pclk,
   input  logic        prst_n,
   input  logic [11:0] apb_paddr,
@@ -30,7 +32,7 @@ module wsg_apb (
   input  logic        dropped
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5753_4704;
+  localparam logic [31:0] BLOCK_ID = {24'h57_5347, 8'(LANES)};
 
   // register word addresses (byte address bits 11:2)
   localparam logic [9:0] WORD_ID             = 10'h000;

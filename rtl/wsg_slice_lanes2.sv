@@ -417,7 +417,9 @@ module wsg_slice_lanes2 (
   // APB slave
   logic apb_pslverr_q;
 
-  wsg_apb u_apb (
+  wsg_apb #(
+    .LANES (LANES)
+  ) u_apb (
     .pclk        (pclk),
     .prst_n      (apb_rst_n),
     .apb_paddr   (apb_paddr),
