@@ -7,7 +7,9 @@ visibility per AXI4-Stream beat from the west, accumulates it into four
 resident w-layer grids, and sends retiring layers east on a valid-only
 stream. Software loads the kernel table and reads the slice's counters over
 APB. This page gives what is seen at the ports and registers, fully enough to
-verify the block from. The parameter ``LANES`` is 4.
+verify the block from. It describes the four-lane macro ``wsg_slice``. The
+two-lane macro ``wsg_slice_lanes2`` has the same ports and behaviour but for
+the few points in the last section, Two-lane slice.
 
 Ports
 =====
@@ -561,3 +563,44 @@ Which of the visibilities accepted before load mode began use the old table
 depends on how far each had got when the head stopped. Each uses one table
 state whole, and a visibility accepted after the CTRL write that entered load
 mode has completed uses the table as it stands when load mode ends.
+
+Two-lane slice
+==============
+
+``wsg_slice_lanes2`` has the ports, clocks, resets, modes, registers, budgets
+and drain format of ``wsg_slice``, and release 1.1's PSLVERR behaviour
+(PSLVERR 0 whenever PREADY is 0). A lane holds two slots and works on them
+one after the other, so only the rate and what follows from it differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``wsg_slice``
+     - ``wsg_slice_lanes2``
+   * - cycles a visibility, outside stalls
+     - 32
+     - 64
+   * - CYC_ACTIVE added by each gridded visibility
+     - 32
+     - 64
+   * - hazard hold S
+     - 0, 2 or 4 (Hazard stall)
+     - always 0, so STALL_HAZARD stays 0
+   * - ID register
+     - 0x57534704
+     - 0x57534702
+
+The hold is 0 because a slot is read in cycles 0 to 31 of a visibility, or
+32 to 63, and next in the same cycles of the following visibility, so its
+last read of visibility n comes 33 cycles before its first read of n+1,
+long after the write-back 5 cycles behind each read.
+
+The drain beats are the same as at four lanes for the same sequence of
+accepted beats and the same table, and the drain keeps its latencies: the
+first beat leaves exactly 3 cycles after the drain's first bank read, which
+comes 6 cycles after the hazard unit's drain command. Stalls of the other
+causes count as at four lanes. ``s_axis_tready`` follows the same rules,
+but the input buffer is popped at most once per 64 cycles, so under the same
+stream it is low more often and the same beats leave east later.
+
