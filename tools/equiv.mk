@@ -108,3 +108,11 @@ equiv-release: $(EQUIV_RESULTS)/1_synth.odb
 	@echo "equiv-release: the synthesis of release 1.0 ($(RELEASE_1_0)) and of today's RTL are the same netlist"
 	$(MAKE) --no-print-directory equiv NETLIST=$(RELEASE_DIR)/synth/wsg_slice.v EQUIV_DIR=build/equiv-release \
 	  EQUIV_HINTS=$(RELEASE_DIR)/synth/stages
+
+# The two-lane slice against its RTL, on the newest database of its flow
+# unless LANES2_NETLIST names one
+.PHONY: equiv-lanes2
+equiv-lanes2:
+	$(MAKE) --no-print-directory equiv EQUIV_TOP=wsg_slice_lanes2 EQUIV_DIR=build/equiv-lanes2 \
+	  EQUIV_RESULTS=build/flow/lanes2/results/asap7/wsg_slice_lanes2/base \
+	  EQUIV_HINTS=build/flow/lanes2/synth/stages $(if $(LANES2_NETLIST),NETLIST=$(LANES2_NETLIST))
