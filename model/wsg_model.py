@@ -89,21 +89,36 @@ class Beat:
                 | self.close << 80)
 
 
-def hazard_stall(prev, beat):
-    if beat.v != prev.v + 7 or abs(beat.u - prev.u) > 7:
-        return 0
+SLOT_CYCLES = 32
+SAFE_AFTER_READ = 6
+
+
+def read_cycle(position, u, x, y):
+    return SLOT_CYCLES * position + 4 * y + (2 if x >= 4 else 0) + (1 if (u + x) % 4 >= 2 else 0)
+
+
+def visibility_cycles(lanes):
+    return SLOT_CYCLES * LAYERS_RESIDENT // lanes
+
+
+def hazard_stall(prev, beat, lanes=LAYERS_RESIDENT):
     stall = 0
-    for x in range(max(prev.u, beat.u), min(prev.u, beat.u) + FOOTPRINT):
-        late_prev = 1 if x - prev.u >= 4 else 0
-        late_next = 1 if x - beat.u >= 4 else 0
-        stall = max(stall, 2 * (late_prev - late_next) + 2)
+    for y in range(FOOTPRINT):
+        for x in range(FOOTPRINT):
+            row = prev.v + y - beat.v
+            column = prev.u + x - beat.u
+            if 0 <= row < FOOTPRINT and 0 <= column < FOOTPRINT:
+                need = (read_cycle(0, prev.u, x, y) + SAFE_AFTER_READ - visibility_cycles(lanes)
+                        - read_cycle(0, beat.u, column, row))
+                stall = max(stall, need + need % 2)
     return stall
 
 
 # Slice
 
 class Slice:
-    def __init__(self):
+    def __init__(self, lanes=LAYERS_RESIDENT):
+        self.lanes = lanes
         self.table = [0] * 256
         self.reset()
 
@@ -168,7 +183,7 @@ class Slice:
         self.grid(beat)
         self.gridded += 1
         if self.predecessor is not None:
-            self.hazard_cycles += hazard_stall(self.predecessor, beat)
+            self.hazard_cycles += hazard_stall(self.predecessor, beat, self.lanes)
         self.predecessor = beat
 
         if beat.close:
@@ -229,8 +244,8 @@ def saturation_case(model):
     model.accept(Beat(i=-1, q=1, u=3, v=5, w=7, close=1))
 
 
-def run_case(number):
-    model = Slice()
+def run_case(number, lanes=LAYERS_RESIDENT):
+    model = Slice(lanes)
     if number == 0:
         saturation_case(model)
     else:
@@ -238,8 +253,8 @@ def run_case(number):
     return model
 
 
-def print_case(number, out):
-    model = run_case(number)
+def print_case(number, out, lanes=LAYERS_RESIDENT):
+    model = run_case(number, lanes)
     for layer, last, data in model.drains:
         out.write(f"D {number} {layer:03x} {last} {data:064x}\n")
     out.write(f"C {number} {model.gridded} {model.dropped} {len(model.drains)} {model.hazard_cycles}\n")
@@ -288,6 +303,12 @@ def self_test():
     assert hazard_stall(Beat(u=12, v=0), Beat(u=5, v=7)) == 0
     assert hazard_stall(Beat(u=9, v=3), Beat(u=10, v=10)) == 4
 
+    # at two lanes a slot is read 64 cycles apart, and nothing is held
+    assert read_cycle(1, 0, 0, 0) == 32 and read_cycle(1, 0, 7, 7) == 63 and read_cycle(0, 1, 7, 0) == 2
+    assert visibility_cycles(2) == 64 and visibility_cycles(4) == 32
+    assert hazard_stall(Beat(u=8, v=0), Beat(u=12, v=7), 2) == 0
+    assert hazard_stall(Beat(u=8, v=0), Beat(u=8, v=7), 2) == 0
+
     # window, retire and drain order
     model = Slice()
     model.accept(Beat(u=0, v=0, w=10))
@@ -311,10 +332,11 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", type=int, default=0, help="print fixed cases 0 to N-1")
+    parser.add_argument("--lanes", type=int, default=LAYERS_RESIDENT, choices=(2, 4), help="layer lanes")
     args = parser.parse_args()
     self_test()
     for number in range(args.cases):
-        print_case(number, sys.stdout)
+        print_case(number, sys.stdout, args.lanes)
     if not args.cases:
         print("model self-test passed")
 

@@ -122,22 +122,43 @@ package wsg_ref_pkg;
     return word[16 * (index % 4) +: 16];
   endfunction
 
-  // Hazard stall of a visibility behind its predecessor
+  // Read schedule and hazard hold
 
-  function automatic int hazard_stall(beat_t earlier, beat_t later);
+  localparam int SLOT_CYCLES = 32;
+  localparam int SAFE_AFTER_READ = 6;
+
+  // Cycle in which a visibility reads footprint cell (x, y) of the slot at the given
+  // position in its lane, counted from its first read. A lane works on its slots one
+  // after the other. Each row takes four cycles and issues banks 0 and 1, then 2 and
+  // 3, first for x 0 to 3 and then for x 4 to 7.
+  function automatic int read_cycle(int position, int u, int x, int y);
+    return SLOT_CYCLES * position + 4 * y + (x >= 4 ? 2 : 0) + ((u + x) % 4 >= 2 ? 1 : 0);
+  endfunction
+
+  function automatic int visibility_cycles(int lanes);
+    return SLOT_CYCLES * RESIDENT / lanes;
+  endfunction
+
+  // Hold of a visibility behind its predecessor. A cell read in cycle t is written back
+  // in t+5, so the successor may read it from t+6 on. The same slot sits at the same
+  // position in both, and a hold lasts an even number of cycles.
+  function automatic int hazard_stall(beat_t earlier, beat_t later, int lanes = RESIDENT);
     int stall;
-    int late_earlier;
-    int late_later;
+    int need;
+    int row;
+    int column;
     stall = 0;
-    if (int'(later.v) != int'(earlier.v) + 7) begin
-      return 0;
-    end
-    for (int x = 0; x < CELLS; x++) begin
-      if (x >= earlier.u && x < earlier.u + FOOTPRINT && x >= later.u && x < later.u + FOOTPRINT) begin
-        late_earlier = (x - int'(earlier.u) >= 4) ? 1 : 0;
-        late_later = (x - int'(later.u) >= 4) ? 1 : 0;
-        if (2 * (late_earlier - late_later) + 2 > stall) begin
-          stall = 2 * (late_earlier - late_later) + 2;
+    for (int y = 0; y < FOOTPRINT; y++) begin
+      for (int x = 0; x < FOOTPRINT; x++) begin
+        row = int'(earlier.v) + y - int'(later.v);
+        column = int'(earlier.u) + x - int'(later.u);
+        if (row >= 0 && row < FOOTPRINT && column >= 0 && column < FOOTPRINT) begin
+          need = read_cycle(0, earlier.u, x, y) + SAFE_AFTER_READ - visibility_cycles(lanes)
+                 - read_cycle(0, later.u, column, row);
+          need = need + need % 2;
+          if (need > stall) begin
+            stall = need;
+          end
         end
       end
     end
@@ -173,6 +194,7 @@ package wsg_ref_pkg;
   // The slice as seen from its ports
 
   class wsg_ref_model;
+    int lanes;
     logic [63:0] table_words[256];
     layer_grid layers[int];
     bit window_valid;
@@ -186,7 +208,8 @@ package wsg_ref_pkg;
     int beats_drained;
     int hazard_cycles;
 
-    function new();
+    function new(int lane_count = RESIDENT);
+      lanes = lane_count;
       foreach (table_words[n]) begin
         table_words[n] = '0;
       end
@@ -296,7 +319,7 @@ package wsg_ref_pkg;
       grid_visibility(beat);
       gridded++;
       if (predecessor_valid) begin
-        hazard_cycles += hazard_stall(predecessor, beat);
+        hazard_cycles += hazard_stall(predecessor, beat, lanes);
       end
       predecessor = beat;
       predecessor_valid = 1;

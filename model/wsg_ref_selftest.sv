@@ -64,6 +64,10 @@ module wsg_ref_selftest;
     expect_value("hazard far right", hazard_stall(make_beat(0, 0, 8, 0, 0, 0), make_beat(0, 0, 15, 7, 0, 0)), 4);
     expect_value("hazard apart", hazard_stall(make_beat(0, 0, 8, 0, 0, 0), make_beat(0, 0, 16, 7, 0, 0)), 0);
     expect_value("hazard other row", hazard_stall(make_beat(0, 0, 8, 0, 0, 0), make_beat(0, 0, 8, 6, 0, 0)), 0);
+    expect_value("second slot first read", read_cycle(1, 0, 0, 0), 32);
+    expect_value("second slot last read", read_cycle(1, 0, 7, 7), 63);
+    expect_value("two-lane hazard right", hazard_stall(make_beat(0, 0, 8, 0, 0, 0), make_beat(0, 0, 12, 7, 0, 0), 2), 0);
+    expect_value("two-lane hazard same u", hazard_stall(make_beat(0, 0, 8, 0, 0, 0), make_beat(0, 0, 8, 7, 0, 0), 2), 0);
   endtask
 
   task automatic random_case(wsg_ref_model model, logic [31:0] seed, int count, int number);
@@ -130,12 +134,16 @@ module wsg_ref_selftest;
   initial begin
     wsg_ref_model model;
     int cases;
+    int lanes;
     hand_checks();
     if (!$value$plusargs("cases=%d", cases)) begin
       cases = 0;
     end
+    if (!$value$plusargs("lanes=%d", lanes)) begin
+      lanes = RESIDENT;
+    end
     for (int number = 0; number < cases; number++) begin
-      model = new();
+      model = new(lanes);
       if (number == 0) begin
         saturation_case(model);
       end else begin
