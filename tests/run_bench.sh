@@ -1,22 +1,27 @@
 #!/usr/bin/env bash
-# Builds the wsg_slice testbench and runs every bench run, from the repository root.
+# Builds the testbench of wsg_slice or wsg_slice_lanes2 and runs every bench run, from the repository root.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
   cat <<'TEXT'
-usage: tests/run_bench.sh [--sim] [--model] [--quick] [--errors N] [--only TEST] [--jobs N]
+usage: tests/run_bench.sh [--lanes N] [--sim] [--model] [--quick] [--errors N] [--only TEST]
+                         [--plusargs ARGS] [--jobs N]
+  --lanes N    lanes of the slice under test: 4 (wsg_slice, the default) or 2 (wsg_slice_lanes2)
   --sim        run in the four-state simulator named in tools/ instead of Verilator
   --model      cross-check the reference model against its Python twin first
   --quick      build without C++ optimization, about five times faster to build
   --errors N   let a Verilator run go on to N failed checks instead of stopping at the first
   --only TEST  run only the runs whose plusargs contain TEST
+  --plusargs ARGS  add ARGS to the plusargs of every run (for example "+seed=7 +signature")
   --jobs N     runs side by side (default 3)
 BENCH_BUILD names the build folder (default build/tb).
 TEXT
 }
 
 simulator=verilator
+lanes=4
+extra=""
 model_check=0
 quick=0
 error_limit=""
@@ -24,6 +29,8 @@ only=""
 jobs=3
 while [ $# -gt 0 ]; do
   case "$1" in
+    --lanes) lanes="$2"; shift ;;
+    --plusargs) extra="$2"; shift ;;
     --sim) simulator=four_state ;;
     --model) model_check=1 ;;
     --quick) quick=1 ;;
@@ -52,7 +59,15 @@ runs=(
 period_ns=0.709
 build=${BENCH_BUILD:-build/tb}
 files=(model/wsg_ref_pkg.sv rtl/*.sv tb/models/*.sv tb/wsg_slice_checks.sv tb/wsg_slice_tb.sv)
-mkdir -p "$build/logs"
+
+# The two-lane slice has builds and logs of its own beside the four-lane ones.
+case "$lanes" in
+  4) suffix=""; defines=() ;;
+  2) suffix="_lanes2"; defines=(+define+WSG_LANES2) ;;
+  *) usage; exit 2 ;;
+esac
+logs="$build/logs$suffix"
+mkdir -p "$logs"
 
 # Reference model against its twin
 if [ "$model_check" = 1 ]; then
@@ -60,53 +75,54 @@ if [ "$model_check" = 1 ]; then
     --Mdir "$build/model" model/wsg_ref_pkg.sv model/wsg_ref_selftest.sv -o selftest > "$build/model.log" 2>&1
   "$build/model/selftest" | grep -q "model self-test passed"
   python3 model/wsg_model.py
-  "$build/model/selftest" +cases=5 | grep -E '^[DC] ' > "$build/model_sv.txt"
-  python3 model/wsg_model.py --cases 5 > "$build/model_py.txt"
+  "$build/model/selftest" +cases=5 +lanes="$lanes" | grep -E '^[DC] ' > "$build/model_sv.txt"
+  python3 model/wsg_model.py --cases 5 --lanes "$lanes" > "$build/model_py.txt"
   if ! cmp -s "$build/model_sv.txt" "$build/model_py.txt"; then
     echo "model: the SystemVerilog model and its Python twin disagree"
     exit 1
   fi
-  echo "model: $(grep -c '^D' "$build/model_py.txt") drain beats agree on 5 fixed cases"
+  echo "model: $(grep -c '^D' "$build/model_py.txt") drain beats agree on 5 fixed cases at $lanes lanes"
 fi
 
 # Build
 if [ "$simulator" = verilator ]; then
-  objects="$build/verilator"
+  objects="$build/verilator$suffix"
   optimize=()
   if [ "$quick" = 1 ]; then
-    objects="$build/verilator_quick"
+    objects="$build/verilator_quick$suffix"
     optimize=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
   fi
   binary="$objects/bench"
 
   # Rebuild when the sources differ in content, since copies of the tree need
   # not keep their dates.
-  sources=$({ printf '%s\n' "${files[@]}"; cat "${files[@]}"; } | sha256sum)
+  sources=$({ printf '%s\n' "${defines[@]}" "${files[@]}"; cat "${files[@]}"; } | sha256sum)
   if [ ! -x "$binary" ] || [ "$sources" != "$(cat "$objects/sources.sum" 2>/dev/null)" ]; then
-    echo "building the testbench in Verilator"
+    echo "building the $lanes-lane testbench in Verilator"
     verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "${optimize[@]}" \
-      --top-module wsg_slice_tb --Mdir "$objects" "${files[@]}" -o bench > "$build/verilator.log" 2>&1 || {
-      tail -20 "$build/verilator.log"
+      "${defines[@]}" --top-module wsg_slice_tb --Mdir "$objects" "${files[@]}" -o bench \
+      > "$build/verilator$suffix.log" 2>&1 || {
+      tail -20 "$build/verilator$suffix.log"
       exit 1
     }
     echo "$sources" > "$objects/sources.sum"
   fi
 else
-  printf '%s\n' "${files[@]}" > "$build/files.f"
+  printf '%s\n' "${defines[@]}" "${files[@]}" > "$build/files$suffix.f"
 fi
 
 # One run: its log, its verdict and its time
 run_one() {
-  local plusargs="$1"
+  local plusargs="$1${extra:+ $extra}"
   local name log start status
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-  log="$build/logs/$name.log"
+  log="$logs/$name.log"
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
     "$binary" $plusargs $error_limit "+period_ns=$period_ns" > "$log" 2>&1 || true
   else
-    make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files.f" \
+    make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files$suffix.f" \
       BENCH_PLUSARGS="$plusargs +period_ns=$period_ns" BENCH_LOG="$log" || true
   fi
   if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -Eq 'BENCH FAIL|%Error' "$log"; then
@@ -124,7 +140,7 @@ run_one() {
   fi
 }
 export -f run_one
-export simulator binary build period_ns error_limit
+export simulator binary build logs suffix extra period_ns error_limit
 
 selected=()
 for run in "${runs[@]}"; do
@@ -132,6 +148,6 @@ for run in "${runs[@]}"; do
     selected+=("$run")
   fi
 done
-printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$build/summary.txt"
-grep -h '^FIGURE' "$build"/logs/*.log 2>/dev/null || true
-! grep -q ' FAIL ' "$build/summary.txt"
+printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$build/summary$suffix.txt"
+grep -h '^FIGURE' "$logs"/*.log 2>/dev/null || true
+! grep -q ' FAIL ' "$build/summary$suffix.txt"
