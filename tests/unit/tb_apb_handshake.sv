@@ -272,6 +272,13 @@ module tb_apb_handshake;
   end
 
   // bus monitor
+  // The slice gates this unit's PSLVERR with the synchronized APB reset, as the unit
+  // gates PREADY. That gate needs the register to stand without PREADY only in the first
+  // cycle of the reset, and only for an error registered at the edge where the reset
+  // took effect. The gate itself is in the top and is checked by the slice's bench.
+  int reset_cycles = 0;
+  int pslverr_in_reset = 0;
+
   always @(negedge pclk) begin
     if (!prst_n) begin
       check(!pready, "PREADY high while the APB side is in reset");
@@ -281,6 +288,11 @@ module tb_apb_handshake;
     end
     if (prst_n) begin
       check(pready || !pslverr, "PSLVERR without PREADY");
+    end
+    reset_cycles = prst_n ? 0 : reset_cycles + 1;
+    if (!prst_n && pslverr) begin
+      pslverr_in_reset++;
+      check(reset_cycles == 1 && u_apb.ready_q, "PSLVERR stands in the reset beyond an error registered as it took effect");
     end
   end
 
@@ -679,6 +691,61 @@ module tb_apb_handshake;
     delay_max = 6;
   endtask
 
+  // presetn falling at a phase of an error transfer, answered by the APB side while the
+  // core is in reset (kind 0) or by the core, a table write outside load mode (kind 1)
+  task automatic preset_at_error(input int kind, input real delay_ns);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    fork
+      begin
+        #(delay_ns);
+        presetn_pin = 1'b0;
+      end
+    join_none
+    if (kind == 0) begin
+      apb_transfer(1'b0, ADDR_COUNTERS, 32'd0, 4'b0000, read_data, error, aborted);
+    end else begin
+      apb_transfer(1'b1, ADDR_TABLE_CMD, 32'd1, 4'b0000, read_data, error, aborted);
+    end
+    check(aborted || error, $sformatf("error transfer of kind %0d with presetn at +%0.1f ns ended without PSLVERR",
+                                      kind, delay_ns));
+    if (presetn_pin) begin
+      @(negedge presetn_pin);
+    end
+    repeat (8) @(posedge pclk);
+    #1;
+    presetn_pin = 1'b1;
+    model_reset();
+    idle_cycles(3);
+  endtask
+
+  // presetn in steps of 1.3 ns over the whole transfer, as long as one without the
+  // reset, so that it takes effect at the edge that registers the error at several
+  // phases of pclk and clk
+  task automatic preset_error_sweep(input int kind);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    realtime start;
+    realtime length;
+    int seen;
+    start = $realtime;
+    if (kind == 0) begin
+      apb_transfer(1'b0, ADDR_COUNTERS, 32'd0, 4'b0000, read_data, error, aborted);
+    end else begin
+      apb_transfer(1'b1, ADDR_TABLE_CMD, 32'd1, 4'b0000, read_data, error, aborted);
+    end
+    length = $realtime - start;
+    check(error, $sformatf("error transfer of kind %0d ended without PSLVERR", kind));
+    seen = pslverr_in_reset;
+    for (int step = 0; 1.3 * real'(step) < length; step++) begin
+      preset_at_error(kind, 1.3 * real'(step));
+    end
+    check(pslverr_in_reset > seen, $sformatf("presetn never took effect as an error of kind %0d was registered", kind));
+    $display("presetn at the error edge of kind %0d: %0d times", kind, pslverr_in_reset - seen);
+  endtask
+
   initial begin
     int seed;
     real scale = 1.0;
@@ -713,6 +780,17 @@ module tb_apb_handshake;
         preset_in_request(scale * (11.9 * real'(step) + 1.3 * real'(phase)), step % 3, 1'b1, 30);
       end
     end
+
+    // PSLVERR against presetn, with the core's answer at a fixed delay
+    clk_half_ns = 0.3545;
+    delay_min = 2;
+    delay_max = 2;
+    rst_n_pin = 1'b0;
+    idle_cycles(10);
+    preset_error_sweep(0);
+    rst_n_pin = 1'b1;
+    wait_core_ready();
+    preset_error_sweep(1);
 
     $display("transfers %0d, aborted by presetn %0d, orphan requests served %0d, failed by core reset %0d, core clear answers %0d",
              transfers, aborted_by_preset, orphans_served, refused_in_reset, answered_in_clear);
