@@ -398,3 +398,46 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Two-lane hand-off views
+# The views of wsg_slice_lanes2 come from its final layout by the steps of
+# flow/views.tcl under its own name, and stay in the build folder until the
+# derivative ships.
+LANES2_VIEWS_DIR := $(LANES2_DIR)/views
+LANES2_VIEW_FILES := $(foreach suffix,.gds .lef _ss.lib _ff.lib .v .spef \
+    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)), \
+    $(LANES2_VIEWS_DIR)/wsg_slice_lanes2$(suffix))
+lanes2_view_step = DESIGN_NAME=wsg_slice_lanes2 $(call view_step,$(1),$(LANES2_RESULTS),$(LANES2_VIEWS_DIR))
+
+.PHONY: lanes2-views lanes2-check-views
+lanes2-views: $(LANES2_VIEW_FILES)
+
+$(LANES2_VIEWS_DIR)/wsg_slice_lanes2.spef: $(LANES2_RESULTS)/6_final.def flow/views.tcl
+	@mkdir -p $(@D)
+	$(call lanes2_view_step,parasitics) openroad -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
+
+$(LANES2_VIEWS_DIR)/wsg_slice_lanes2_%.lib: $(LANES2_RESULTS)/6_final.odb $(LANES2_VIEWS_DIR)/wsg_slice_lanes2.spef \
+    flow/views.tcl constraints/func.sdc
+	$(call lanes2_view_step,model) VIEW_CORNER=$* $(call pnr_script,flow/views.tcl) > $@.log 2>&1
+
+$(LANES2_VIEWS_DIR)/wsg_slice_lanes2.lef: $(LANES2_VIEWS_DIR)/wsg_slice_lanes2_ss.lib ;
+
+$(LANES2_VIEWS_DIR)/wsg_slice_lanes2_func_%.sdc: $(LANES2_RESULTS)/6_final.v $(LANES2_VIEWS_DIR)/wsg_slice_lanes2.spef \
+    flow/views.tcl constraints/func.sdc
+	$(call lanes2_view_step,constraints) VIEW_MODE=func VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
+
+$(LANES2_VIEWS_DIR)/wsg_slice_lanes2_shift_%.sdc: $(LANES2_RESULTS)/6_final.v $(LANES2_VIEWS_DIR)/wsg_slice_lanes2.spef \
+    flow/views.tcl constraints/shift.sdc
+	$(call lanes2_view_step,constraints) VIEW_MODE=shift VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
+
+$(LANES2_VIEWS_DIR)/wsg_slice_lanes2.v: $(LANES2_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LANES2_VIEWS_DIR)/wsg_slice_lanes2.gds: $(LANES2_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+lanes2-check-views: $(LANES2_VIEW_FILES)
+	RESULTS=$(LANES2_RESULTS) VIEWS_DIR=$(LANES2_VIEWS_DIR) OUT=build/checks-lanes2/views DESIGN_NAME=wsg_slice_lanes2 \
+	  scripts/check_views.sh

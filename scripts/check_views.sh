@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 
 results=${RESULTS:-build/flow/base/results/asap7/wsg_slice/base}
 views=${VIEWS_DIR:-build/flow/base/views}
+export DESIGN_NAME=${DESIGN_NAME:-wsg_slice}
+design=$DESIGN_NAME
 out=${OUT:-build/checks/views}
 reuse=${FLAT_TABLES:-}
 jobs=${JOBS:-4}
@@ -27,8 +29,8 @@ result() {
 
 # Inputs
 missing=0
-for file in "$results/6_final.v" "$results/6_final.def" "$views/wsg_slice.spef" "$views/wsg_slice.lef" \
-  "$views/wsg_slice_ss.lib" "$views/wsg_slice_ff.lib" "$views"/wsg_slice_{func,shift}_{ss,ff}.sdc; do
+for file in "$results/6_final.v" "$results/6_final.def" "$views/$design.spef" "$views/$design.lef" \
+  "$views/${design}_ss.lib" "$views/${design}_ff.lib" "$views/$design"_{func,shift}_{ss,ff}.sdc; do
   if [ ! -r "$file" ]; then
     echo "FAIL setup               no $file"
     missing=1
@@ -58,20 +60,20 @@ flat() {
     return
   fi
   session "$name" VIEW_SIDE=flat VIEW_CORNER="$corner" SDC="$sdc" NETLIST="$results/6_final.v" \
-    SPEF="$views/wsg_slice.spef"
+    SPEF="$views/$design.spef"
 }
 
 for corner in $corners; do
   case " $items " in *" liberty "*)
     flat func "$corner" own constraints/func.sdc
-    session "model_$corner" VIEW_SIDE=model VIEW_CORNER="$corner" SDC="$views/wsg_slice_func_$corner.sdc" \
-      LIBERTY="$views/wsg_slice_$corner.lib"
+    session "model_$corner" VIEW_SIDE=model VIEW_CORNER="$corner" SDC="$views/${design}_func_$corner.sdc" \
+      LIBERTY="$views/${design}_$corner.lib"
     ;;
   esac
   case " $items " in *" sdc "*)
     for mode in func shift; do
       flat "$mode" "$corner" own "constraints/$mode.sdc"
-      flat "$mode" "$corner" plain "$views/wsg_slice_${mode}_$corner.sdc"
+      flat "$mode" "$corner" plain "$views/${design}_${mode}_$corner.sdc"
     done
     ;;
   esac
@@ -100,7 +102,7 @@ done
 
 # Abstract against the DEF
 case " $items " in *" lef "*)
-  tclsh scripts/check_views_lef.tcl "$views/wsg_slice.lef" "$results/6_final.def"
+  tclsh scripts/check_views_lef.tcl "$views/$design.lef" "$results/6_final.def"
   result $?
   ;;
 esac

@@ -144,8 +144,9 @@ close $channel
 
 # Outline
 set tolerance 0.0005
-if {$macro ne "wsg_slice" || [llength $size] != 2} {
-  result 0 lef_size "$lef_file holds macro '$macro' with size '$size', not wsg_slice"
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "wsg_slice"}]
+if {$macro ne $design || [llength $size] != 2} {
+  result 0 lef_size "$lef_file holds macro '$macro' with size '$size', not $design"
 } else {
   lassign $size width height
   set die_width [expr {$die_x2 - $die_x1}]

@@ -1,4 +1,4 @@
-# Setup and hold slack at every port of wsg_slice, timed flat or as its Liberty model
+# Setup and hold slack at every port of the slice, timed flat or as its Liberty model
 
 foreach name {VIEW_SIDE VIEW_CORNER SDC TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -10,6 +10,7 @@ set side $::env(VIEW_SIDE)
 set corner $::env(VIEW_CORNER)
 set corner_tag [dict get {ss SS ff FF} $corner]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "wsg_slice"}]
 suppress_msg 1212
 
 # Flat: the routed netlist on its parasitics, the SRAM by its typical view
@@ -22,7 +23,7 @@ if {$side eq "flat"} {
   }
   read_liberty $library_dir/fakeram_256x64.lib
   read_verilog $::env(NETLIST)
-  link_design wsg_slice
+  link_design $design
   read_spef $::env(SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -35,9 +36,9 @@ if {$side eq "flat"} {
 if {$side eq "model"} {
   read_liberty $library_dir/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_220122.lib.gz
   read_liberty $::env(LIBERTY)
-  set cell [lindex [get_lib_cells */wsg_slice] 0]
+  set cell [lindex [get_lib_cells */$design] 0]
   if {$cell eq ""} {
-    puts "FAIL setup               $::env(LIBERTY) has no cell wsg_slice"
+    puts "FAIL setup               $::env(LIBERTY) has no cell $design"
     exit 2
   }
 
@@ -62,13 +63,13 @@ if {$side eq "model"} {
 
   set shell_file [file rootname $::env(TABLE)].v
   set shell [open $shell_file w]
-  puts $shell "module wsg_slice_shell ([join $names {, }]);"
+  puts $shell "module ${design}_shell ([join $names {, }]);"
   puts $shell [join $declarations \n]
-  puts $shell "  wsg_slice u_slice ([join $connections {, }]);"
+  puts $shell "  $design u_slice ([join $connections {, }]);"
   puts $shell "endmodule"
   close $shell
   read_verilog $shell_file
-  link_design wsg_slice_shell
+  link_design ${design}_shell
 
   # The hand-off SDC names the slice as its design and derates the SRAM
   # cells inside it, which the shell does not hold.
