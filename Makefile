@@ -168,7 +168,7 @@ $(eval $(call view_rules,$(RESULTS),$(VIEWS_DIR)))
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/pslverr_rtl.patch eco/pslverr_bench.patch
-ECO_TREE := rtl tb model tests constraints design.json
+ECO_TREE := rtl tb model tests constraints design.json design_lanes2.json
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/wsg_slice/eco
 ECO_VIEWS_DIR := $(FLOW_DIR)/views-eco
 ECO_START ?= $(RESULTS)/6_final.odb

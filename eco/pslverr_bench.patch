@@ -1,5 +1,4 @@
 diff --git a/design.json b/design.json
-index b28b062..bcb8df5 100644
 --- a/design.json
 +++ b/design.json
 @@ -65,7 +65,8 @@
@@ -12,11 +11,23 @@ index b28b062..bcb8df5 100644
      ]
    },
    "spec": "doc/specification.rst",
+diff --git a/design_lanes2.json b/design_lanes2.json
+--- a/design_lanes2.json
++++ b/design_lanes2.json
+@@ -69,7 +69,8 @@
+       "+test=core_reset",
+       "+test=apb_reset",
+       "+test=both_reset",
+-      "+test=registers"
++      "+test=registers",
++      "+test=pslverr_reset"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
-index f60ee1b..4890825 100644
 --- a/tb/wsg_slice_tb.sv
 +++ b/tb/wsg_slice_tb.sv
-@@ -1830,13 +1830,18 @@ module wsg_slice_tb;
+@@ -1899,13 +1899,18 @@
      cut_fall_time = $realtime;
    end
  
@@ -38,7 +49,7 @@ index f60ee1b..4890825 100644
      end
    end
  
-@@ -2570,6 +2575,220 @@ module wsg_slice_tb;
+@@ -2639,6 +2644,302 @@
      print_counters("registers");
    endtask
  
@@ -51,6 +62,31 @@ index f60ee1b..4890825 100644
 +
 +  localparam int ERROR_WORD = 240;
 +  localparam int ERROR_FIRST_CYCLE = -2;
++  localparam int ERROR_PHASES = 6;
++  localparam int ERROR_CLK_STEPS = 4;
++
++  // Phases of the presetn fall after a rising pclk edge, in ns. The fall then waits for
++  // a clk phase as well, at most 1.3 ns, so that it never meets a pclk edge.
++  real error_phases[ERROR_PHASES] = '{0.4, 1.9, 3.4, 5.4, 6.9, 8.4};
++
++  // The edge that registers a transfer's response is seen at the pins as PREADY rising,
++  // or, where the reset already holds PREADY low, as PRDATA leaving the ID value that a
++  // read just before the transfer left there. The reset registers clear PRDATA one edge
++  // after the reset takes effect, so that edge also moves it.
++  bit          error_watch = 1'b0;
++  realtime     error_ready_at = -1.0;
++  realtime     error_rdata_at = -1.0;
++
++  always @(negedge pclk) begin
++    if (error_watch) begin
++      if (error_ready_at < 0.0 && apb_pready === 1'b1) begin
++        error_ready_at = $realtime - 5.0;
++      end
++      if (error_rdata_at < 0.0 && apb_prdata !== ID_VALUE) begin
++        error_rdata_at = $realtime - 5.0;
++      end
++    end
++  end
 +
 +  // Waits for a falling pclk edge that lies the given cycles before one at a fixed clk
 +  // phase. The phase moves by 10 ns mod the clk period each pclk cycle, and the window is
@@ -69,27 +105,58 @@ index f60ee1b..4890825 100644
 +    end
 +  endtask
 +
-+  // With cut set, presetn falls in the given pclk cycle of the transfer (0 is the setup
-+  // phase) for the minimum length. ready_edge counts pclk edges from the setup phase to the
-+  // one that registered PREADY, and is 0 when the reset came first. The pin moves 2.5 ns
-+  // after the falling edge, because a change on that edge races the reset checks.
-+  task automatic error_transfer(error_kind_t kind, bit cut, int offset, output int ready_edge,
++  // First rising clk edge at or after a later time
++  realtime clk_rise_at = 0.0;
++
++  always @(posedge clk) begin
++    clk_rise_at = $realtime;
++  end
++
++  function automatic realtime next_clk_rise(realtime at);
++    real period;
++    period = clk_period_ps / 1000.0;
++    return clk_rise_at + period * $ceil((at - clk_rise_at) / period - 1.0e-6);
++  endfunction
++
++  // Rising pclk edges counted from the setup phase at setup_at, a falling edge: the one
++  // just after it is 1, and the last at or before the given time is returned
++  function automatic int pclk_edge(realtime at, realtime setup_at);
++    return $rtoi($floor((at - setup_at + 5.0) / 10.0 + 1.0e-6));
++  endfunction
++
++  // A transfer that ends with PSLVERR. With cut set, presetn falls for the minimum length in
++  // pclk cycle offset of the transfer (0 holds the setup phase), at the given phase after
++  // that cycle's rising edge and then clk_step quarters of a clk period after a rising clk
++  // edge. response_edge and effect_edge count pclk edges from the setup phase: the one seen
++  // to register the response, and the second after presetn fell, where the reset takes effect.
++  task automatic error_transfer(error_kind_t kind, bit cut, int offset, int phase, int clk_step,
++                                output int response_edge, output int effect_edge, output bit ready_seen,
 +                                output logic slverr);
 +    int lead;
 +    int held;
-+    lead = cut && offset < 0 ? -offset : 0;
-+    ready_edge = 0;
++    realtime setup_at;
++    realtime fall_at;
++    lead = cut && offset < 1 ? 1 - offset : 0;
++    response_edge = 0;
++    effect_edge = 0;
++    ready_seen = 1'b0;
 +    slverr = 1'b0;
++    read_expect(REG_ID, ID_VALUE, '1, "ID before an error transfer");
 +    if (apb_busy) begin
 +      fail("overlapping APB transfers in the testbench");
 +    end
 +    apb_busy = 1'b1;
++    error_ready_at = -1.0;
++    error_rdata_at = -1.0;
++    error_watch = 1'b1;
 +    wait_clk_phase(lead);
++    setup_at = $realtime + 10.0 * lead;
++    fall_at = setup_at - 5.0 + 10.0 * offset + error_phases[phase];
++    fall_at = next_clk_rise(fall_at) + clk_step * clk_period_ps / 1000.0 / ERROR_CLK_STEPS;
 +
 +    fork
 +      if (cut) begin
-+        repeat (offset + lead) @(negedge pclk);
-+        #2.5;
++        #(fall_at - $realtime);
 +        presetn = 1'b0;
 +        repeat (APB_RESET_MIN) @(negedge pclk);
 +        #2.5;
@@ -108,11 +175,10 @@ index f60ee1b..4890825 100644
 +        apb_pprot = 3'($urandom);
 +        @(negedge pclk);
 +
-+        // access, until PREADY or until the reset has taken effect
++        // access, until PREADY or two edges past the one where the reset takes effect
 +        apb_penable = 1'b1;
 +        for (int edge_count = 1; ; edge_count++) begin
 +          if (apb_pready === 1'b1) begin
-+            ready_edge = edge_count;
 +            slverr = apb_pslverr;
 +            @(negedge pclk);
 +            break;
@@ -137,12 +203,24 @@ index f60ee1b..4890825 100644
 +        apb_pstrb = 4'b0000;
 +      end
 +    join
++    error_watch = 1'b0;
 +    apb_free_at = $realtime;
 +    apb_busy = 1'b0;
 +
-+    if (ready_edge > 0 && slverr !== 1'b1) begin
++    ready_seen = error_ready_at >= 0.0;
++    if (ready_seen) begin
++      response_edge = pclk_edge(error_ready_at, setup_at);
++    end else if (error_rdata_at >= 0.0) begin
++      response_edge = pclk_edge(error_rdata_at, setup_at);
++    end
++    effect_edge = cut ? pclk_edge(fall_at, setup_at) + 2 : 0;
++    if (ready_seen && slverr !== 1'b1) begin
 +      fail($sformatf("%s transfer ended without PSLVERR%s", kind.name(),
-+                     cut ? $sformatf(", presetn in cycle %0d", offset) : ""));
++                     cut ? $sformatf(", presetn at %0.3f ns", fall_at) : ""));
++    end
++    if (ready_seen && error_rdata_at != error_ready_at) begin
++      fail($sformatf("%s transfer: PRDATA moved at %0.3f ns, PREADY rose at %0.3f ns", kind.name(),
++                     error_rdata_at, error_ready_at));
 +    end
 +  endtask
 +
@@ -152,7 +230,6 @@ index f60ee1b..4890825 100644
 +    logic [31:0] status;
 +    wait_apb_ready();
 +    pclk_idle(3);
-+    read_expect(REG_ID, ID_VALUE, '1, "ID after presetn");
 +    read_expect(REG_TABLE_ADDR, 32'd0, 32'hFF, "TABLE_ADDR after presetn");
 +    if (kind == ERROR_LOCAL) begin
 +      read_status(status);
@@ -165,59 +242,75 @@ index f60ee1b..4890825 100644
 +    end
 +  endtask
 +
-+  // A pin that falls away from a rising edge takes effect at the second one, so starting
-+  // two cycles before the setup phase lets the reset meet every edge of the transfer.
++  // presetn falls in each pclk cycle from two before the setup phase to one after the
++  // response, at each phase, and so meets every edge of the transfer. Where it takes
++  // effect at the edge that registers the error, PREADY is already low in the cycle
++  // in which the error is registered.
 +  task automatic sweep_error_transfer(error_kind_t kind);
-+    int lengths[$];
 +    int length;
-+    int ready_edge;
++    int response_edge;
++    int effect_edge;
 +    int ended;
 +    int hits;
-+    int mismatched;
++    int cut_before;
++    int hits_at[ERROR_PHASES];
++    bit ready_seen;
 +    logic slverr;
 +    string name;
 +    name = kind == ERROR_LOCAL ? "local error" : "core error";
 +
-+    // length, three times at the same clk phase
++    // length, three times at the same clk phase, seen at the pins
++    length = 0;
 +    for (int n = 0; n < 3; n++) begin
-+      error_transfer(kind, 1'b0, 0, ready_edge, slverr);
-+      lengths.push_back(ready_edge);
-+    end
-+    length = lengths[0];
-+    foreach (lengths[n]) begin
-+      if (lengths[n] != length) begin
-+        $display("%s: PREADY at edge %0d and %0d of undisturbed transfers", name, length, lengths[n]);
-+        length = lengths[n] > length ? lengths[n] : length;
++      error_transfer(kind, 1'b0, 0, 0, 0, response_edge, effect_edge, ready_seen, slverr);
++      if (!ready_seen) begin
++        fail($sformatf("%s transfer without a reset never raised PREADY", name));
++        return;
 +      end
++      if (length != 0 && response_edge != length) begin
++        $display("%s: PREADY at edge %0d and %0d of undisturbed transfers", name, length, response_edge);
++      end
++      length = response_edge > length ? response_edge : length;
 +    end
 +
 +    ended = 0;
 +    hits = 0;
-+    mismatched = 0;
++    cut_before = 0;
++    foreach (hits_at[phase]) begin
++      hits_at[phase] = 0;
++    end
 +    for (int offset = ERROR_FIRST_CYCLE; offset <= length + 1; offset++) begin
-+      error_transfer(kind, 1'b1, offset, ready_edge, slverr);
-+      if (ready_edge > 0) begin
-+        ended++;
-+        if (ready_edge != length || offset + 2 <= length) begin
-+          mismatched++;
++      for (int phase = 0; phase < ERROR_PHASES; phase++) begin
++        int clk_step;
++        clk_step = (phase + offset - ERROR_FIRST_CYCLE) % ERROR_CLK_STEPS;
++        error_transfer(kind, 1'b1, offset, phase, clk_step, response_edge, effect_edge, ready_seen, slverr);
++        if (ready_seen && response_edge < effect_edge) begin
++          ended++;
++        end else if (ready_seen) begin
++          fail($sformatf("%s: PREADY at edge %0d, at or after edge %0d where presetn took effect", name,
++                         response_edge, effect_edge));
++        end else if (response_edge == effect_edge) begin
++          hits++;
++          hits_at[phase]++;
++        end else if (response_edge == effect_edge + 1) begin
++          cut_before++;
++        end else begin
++          fail($sformatf("%s: no PREADY, and PRDATA moved at edge %0d against the reset at edge %0d", name,
++                         response_edge, effect_edge));
 +        end
-+      end else if (offset + 2 == length) begin
-+        hits++;
-+      end else if (offset + 2 > length) begin
-+        mismatched++;
++        error_recover(kind);
 +      end
-+      error_recover(kind);
 +    end
 +
 +    $display("%s: PREADY at pclk edge %0d after the setup phase", name, length);
-+    $display("%s: presetn fell in cycles %0d to %0d, %0d transfers ended with PSLVERR and %0d were cut",
-+             name, ERROR_FIRST_CYCLE, length + 1, ended, length + 2 - ERROR_FIRST_CYCLE - ended);
-+    $display("%s: the reset took effect at the edge that registers the error in %0d of them", name, hits);
-+    if (mismatched > 0) begin
-+      $display("%s: %0d transfers ended otherwise than the measured length predicts", name, mismatched);
-+    end
-+    if (hits == 0) begin
-+      fail($sformatf("the APB reset never met the error cycle of a %s transfer", name));
++    $display("%s: presetn fell in cycles %0d to %0d at %0d phases each, %0d transfers ended with PSLVERR and %0d were cut",
++             name, ERROR_FIRST_CYCLE, length + 1, ERROR_PHASES, ended, hits + cut_before);
++    $display("%s: the reset took effect at the edge seen to register the error in %0d of them", name, hits);
++    foreach (hits_at[phase]) begin
++      if (hits_at[phase] == 0) begin
++        fail($sformatf("the APB reset never met the error cycle of a %s transfer with presetn %0.1f ns after an edge",
++                       name, error_phases[phase]));
++      end
 +    end
 +  endtask
 +
@@ -259,19 +352,18 @@ index f60ee1b..4890825 100644
    // Run
  
    function automatic int text_hash(string text);
-@@ -2628,6 +2847,7 @@ module wsg_slice_tb;
+@@ -2699,6 +3000,7 @@
        "apb_reset": test_apb_reset();
        "both_reset": test_both_reset();
        "registers": test_registers();
 +      "pslverr_reset": test_pslverr_reset();
        default: fail({"unknown test ", test_name});
      endcase
-     finish_run();
+     if (LANES == 2) begin
 diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index f5afc33..0efe9d7 100755
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -48,6 +48,7 @@ runs=(
+@@ -55,6 +55,7 @@
    "+test=apb_reset"
    "+test=both_reset"
    "+test=registers"
