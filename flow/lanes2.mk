@@ -18,3 +18,4 @@ export POST_MACRO_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_regions.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/lanes2_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_place.tcl

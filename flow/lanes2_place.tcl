@@ -1,0 +1,40 @@
+# After global placement of the two-lane slice
+
+source [file join $::env(WSG_ROOT) flow place.tcl]
+
+# Port buffers
+# Timing-driven placement took the buffer off some inputs whose registers sit
+# right under their pins, APB and presetn over stripe 0's channel among them.
+# Hold repair puts one back where a hold path is timed, but not on presetn,
+# whose hold is a false path, and every port that switches needs a buffer.
+# Each input that meets logic directly therefore gets one again, beside its
+# pin, kept from later repair.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set buffer_cell BUFx3_ASAP7_75t_SL
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+set restored {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] == 0} {
+        continue
+    }
+    set loads [$net getITerms]
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] placed x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+    set_dont_touch $buffer
+    lappend restored [$bterm getName]
+}
+puts "place: port buffers put back on [llength $restored] inputs: $restored"
