@@ -602,7 +602,9 @@ result [expr {[info exists max_routing] && $max_routing eq $top_layer}] max_rout
 # counters in the band east of and below the table, under stripes 0 and 1.
 # The four-lane layout guided only its lanes and units by region, not the
 # channels, so it is not held to these.
-set place_tolerance 0.5
+# The placer keeps a cell's origin inside its region, so a register's centre
+# may stand up to about half a scan flop's width beyond a box's edge.
+set place_tolerance 1.0
 proc centre_of {inst} {
   lassign [box_of $inst] x0 y0 x1 y1
   return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
