@@ -399,7 +399,7 @@ clean:
 
 FORCE:
 
-# Two-lane hand-off views
+# Two-lane hand-off views and own checks
 # The views of wsg_slice_lanes2 come from its final layout by the steps of
 # flow/views.tcl under its own name, and stay in the build folder until the
 # derivative ships.
@@ -409,7 +409,7 @@ LANES2_VIEW_FILES := $(foreach suffix,.gds .lef _ss.lib _ff.lib .v .spef \
     $(LANES2_VIEWS_DIR)/wsg_slice_lanes2$(suffix))
 lanes2_view_step = DESIGN_NAME=wsg_slice_lanes2 $(call view_step,$(1),$(LANES2_RESULTS),$(LANES2_VIEWS_DIR))
 
-.PHONY: lanes2-views lanes2-check-views
+.PHONY: lanes2-views lanes2-check-views lanes2-own-checks
 lanes2-views: $(LANES2_VIEW_FILES)
 
 $(LANES2_VIEWS_DIR)/wsg_slice_lanes2.spef: $(LANES2_RESULTS)/6_final.def flow/views.tcl
@@ -441,3 +441,7 @@ $(LANES2_VIEWS_DIR)/wsg_slice_lanes2.gds: $(LANES2_RESULTS)/6_final.gds
 lanes2-check-views: $(LANES2_VIEW_FILES)
 	RESULTS=$(LANES2_RESULTS) VIEWS_DIR=$(LANES2_VIEWS_DIR) OUT=build/checks-lanes2/views DESIGN_NAME=wsg_slice_lanes2 \
 	  scripts/check_views.sh
+
+# The project's own scripts on the derivative's final layout
+lanes2-own-checks: $(LANES2_VIEW_FILES) $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v
+	scripts/own_checks.sh $(LANES2_RESULTS) build/checks-lanes2/final $(LANES2_VIEWS_DIR) wsg_slice_lanes2

@@ -26,6 +26,38 @@ if {[llength $stall_registers] == 0 || [llength $broadcast_registers] == 0} {
   exit 2
 }
 
+# Registers found
+# STALL_REGISTERS, where given, lists the registers that the stall pattern
+# must find, by their RTL names, and BROADCAST_LANES the number of lanes that
+# must hold broadcast registers. A pattern written for the other slice then
+# fails here instead of timing the wrong group.
+set register_checks {}
+proc rtl_name {cell} {
+  regsub {\$.*$} [string map {\\ ""} [get_full_name $cell]] ""
+}
+if {[info exists ::env(STALL_REGISTERS)]} {
+  set found [lsort [lmap cell $stall_registers {rtl_name $cell}]]
+  set expected [lsort $::env(STALL_REGISTERS)]
+  lappend register_checks [list [expr {$found eq $expected}] stall_registers \
+    "[llength $found] found ([join $found {, }]), [llength $expected] expected"]
+}
+if {[info exists ::env(BROADCAST_LANES)]} {
+  set lanes [dict create]
+  foreach cell $broadcast_registers {
+    set lane other
+    regexp {^u_lane_(\d+)\.} [rtl_name $cell] -> lane
+    dict incr lanes $lane
+  }
+  set found [lsort -dictionary [dict keys $lanes]]
+  set expected {}
+  for {set lane 0} {$lane < $::env(BROADCAST_LANES)} {incr lane} {
+    lappend expected $lane
+  }
+  set counts [lmap lane $found {string cat "$lane: [dict get $lanes $lane]"}]
+  lappend register_checks [list [expr {$found eq $expected}] broadcast_lanes \
+    "registers in lanes [join $counts {, }], lanes 0 to [expr {$::env(BROADCAST_LANES) - 1}] expected"]
+}
+
 # worst path into each endpoint, as {endpoint slack arrival pin} with times in ps
 proc endpoint_paths {scene args} {
   set rows {}
@@ -87,6 +119,13 @@ puts ""
 
 # Setup slack at SS
 set failed 0
+foreach item $register_checks {
+  lassign $item ok name figure
+  if {!$ok} {
+    incr failed
+  }
+  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $figure]
+}
 foreach item $results {
   lassign $item group count worst
   set ok [expr {$count > 0 && [lindex $worst 1] >= 0.0}]
@@ -100,5 +139,5 @@ foreach item $results {
   }
   puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $group $figure]
 }
-puts "endpoints: [expr {[llength $results] - $failed}] passed, $failed failed"
+puts "endpoints: [expr {[llength $results] + [llength $register_checks] - $failed}] passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -6,13 +6,45 @@ cd "$(dirname "$0")/.."
 results=${1:-build/flow/base/results/asap7/wsg_slice/base}
 out=${2:-build/checks/final}
 views=${3:-build/flow/base/views}
+top=${4:-wsg_slice}
 mkdir -p "$out"
+
+# Settings of each slice
+# The two-lane slice names its stall copies, broadcast lanes and SRAM
+# windows, so that a check written for four lanes cannot pass on it by
+# matching less than it should.
+case $top in
+  wsg_slice)
+    flow_config=flow/config.mk
+    ;;
+  wsg_slice_lanes2)
+    flow_config=flow/lanes2.mk
+    export STALL_REGISTERS="u_hazard.stall_q u_hazard.stall_lane_q[0] u_hazard.stall_lane_q[1]
+      u_hazard.stall_kernel_q u_hazard.stall_ingress_q"
+    export BROADCAST_LANES=2
+    export SRAM_WINDOWS="u_lane_[01].u_bank_[0-3].u_ram 3 35
+      u_lane_[01].g_second_slot.u_bank_[4-7].u_ram 3 35
+      u_kernel.u_table.u_ram -25 35"
+    export XCHECK_TOP=$top
+    export XCHECK_DIR=${XCHECK_DIR:-$out/xcheck}
+    ;;
+  *)
+    echo "FAIL setup (no settings for a top named $top)"
+    exit 2
+    ;;
+esac
+export DESIGN_NAME=$top
+
 passed=0
 failed=0
 
+# ONLY, where set, names the checks to run.
 check() {
   local name=$1
   shift
+  if [ -n "${ONLY:-}" ] && [[ " $ONLY " != *" $name "* ]]; then
+    return
+  fi
   if "$@" > "$out/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name"
@@ -25,7 +57,7 @@ check() {
 
 timing_env=(NETLIST=$results/6_final.v SPEF=$results/6_final.spef SDC_FUNC=constraints/func.sdc)
 
-check floorplan env DEF=$results/6_final.def FLOW_CONFIG=flow/config.mk SCAN_CHAINS=$results/scan_chains.txt \
+check floorplan env DEF=$results/6_final.def FLOW_CONFIG=$flow_config SCAN_CHAINS=$results/scan_chains.txt \
   openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
 check vt_share tclsh scripts/vt_share.tcl $results/6_final.v
 check clock_skew env "${timing_env[@]}" SDC_SHIFT=constraints/shift.sdc \

@@ -2,6 +2,10 @@
 
 // Both resets at their minimum lengths from an all-X start, then idle inputs
 
+`ifndef XCHECK_TOP
+`define XCHECK_TOP wsg_slice
+`endif
+
 module reset_xcheck_tb;
 
   localparam real CLK_HALF = 0.3545;
@@ -37,7 +41,7 @@ module reset_xcheck_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  wsg_slice dut (.*);
+  `XCHECK_TOP dut (.*);
 
   always #(CLK_HALF) clk = ~clk;
   always #(PCLK_HALF) pclk = ~pclk;

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Four-state reset check on the RTL, or on a netlist given as the argument.
-# RTL_DIR selects another copy of the RTL, XCHECK_DIR another build folder.
+# RTL_DIR selects another copy of the RTL, XCHECK_DIR another build folder,
+# XCHECK_TOP another top (wsg_slice_lanes2).
 
 cd "$(dirname "$0")/../.." || exit 1
 
@@ -31,6 +32,9 @@ else
     ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v
     echo tb/models/fakeram_256x64.sv
   } >"$dir/files.f"
+fi
+if [ -n "${XCHECK_TOP:-}" ]; then
+  echo "+define+XCHECK_TOP=$XCHECK_TOP" >>"$dir/files.f"
 fi
 
 make --no-print-directory -f tools/xcheck.mk xcheck-run XCHECK_DIR="$dir" XCHECK_SOURCE=$source >/dev/null 2>&1
