@@ -19,3 +19,6 @@ export POST_MACRO_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_regions.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/lanes2_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_place.tcl
+
+# Clock tree
+export POST_CTS_TCL = $(WSG_ROOT)/flow/lanes2_cts_after.tcl
