@@ -299,8 +299,9 @@ ci:
 # Two-lane derivative
 # wsg_slice_lanes2 runs the same stages as the four-lane flow in a build
 # folder of its own, with flow/lanes2.mk read over flow/config.mk. Its sums
-# cover the sections of both files, and its floorplan, pin and region
-# scripts take the place of the four-lane ones.
+# cover the sections of both files. Its macro, region and pin scripts take
+# the place of the four-lane ones, and its hooks after global placement and
+# the clock tree run the four-lane ones first.
 LANES2_DIR := build/flow/lanes2
 LANES2_RESULTS := $(LANES2_DIR)/results/asap7/wsg_slice_lanes2/base
 LANES2_STAMPS := $(LANES2_DIR)/stamps
