@@ -446,3 +446,19 @@ lanes2-check-views: $(LANES2_VIEW_FILES)
 # The project's own scripts on the derivative's final layout
 lanes2-own-checks: $(LANES2_VIEW_FILES) $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v
 	scripts/own_checks.sh $(LANES2_RESULTS) build/checks-lanes2/final $(LANES2_VIEWS_DIR) wsg_slice_lanes2
+
+# Two-lane sources for sign-off
+# The two-lane slice is checked on release 1.1's patched sources, as the ECO
+# configuration is, with the patched copy of its own design description
+# (design_lanes2.json) given the same paths.
+LANES2_BUILD := build/lanes2
+.PHONY: lanes2-src
+lanes2-src: $(LANES2_BUILD)/design.json
+
+$(LANES2_BUILD)/design.json: $(ECO_BUILD)/design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  prefix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
+	  d["files"] = prefix(d["files"]); d["inc"] = prefix(d["inc"]); \
+	  d["bench"]["files"] = prefix(d["bench"]["files"]); d["bench"]["inc"] = prefix(d["bench"]["inc"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design_lanes2.json $(ECO_SRC) $@

@@ -1,0 +1,62 @@
+# Two-lane slice wsg_slice_lanes2, a second macro from the same sources
+include = ["signoff/wsg_slice_lanes2.limits.toml", "signoff/wsg_slice.common.toml"]
+
+# The changed sources with the patches of eco/ applied, as release 1.1's
+# bench, and the two-lane top (make lanes2-src)
+design = "build/lanes2/design.json"
+
+# The flow's results folder and final stage; CI names the routed stage with
+# -D final=5_route.
+[vars]
+results = "build/flow/lanes2/results/asap7/wsg_slice_lanes2/base"
+final = "6_final"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/$final.def"
+gds = "$results/6_final.gds"
+
+# Latency checks of the testbench at the SRAM pins and the east port, each
+# seen failing on a planted fault in the two-lane slice, as in the four-lane
+# configuration.
+[[fault]]
+name = "lane_write_back_late"
+patch = "tests/cases/lane_write_back_late.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "without a read 5 cycles before or a drain read 256 cycles before"
+
+[[fault]]
+name = "lane_write_back_late_seen_as_drain"
+patch = "tests/cases/lane_write_back_late.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "drain read at the bank pins with no beat at the port"
+
+[[fault]]
+name = "lane_write_back_address"
+patch = "tests/cases/lane_write_back_address.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 100000 --only test=drain"
+says = "neither written back 5 cycles later nor cleared 256 cycles later"
+
+[[fault]]
+name = "drain_east_late"
+patch = "tests/cases/drain_east_late.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "first drain beat at the port 4 cycles after the first drain read at the bank pins"
+
+[[fault]]
+name = "lane_write_back_late_rtl_assertion"
+patch = "tests/cases/lane_write_back_late.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "write-back not exactly five cycles after its read"
+
+[[fault]]
+name = "drain_east_late_rtl_assertion"
+patch = "tests/cases/drain_east_late.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "first drain beat not three cycles after the drain's first bank read"
+
+[[fault]]
+name = "drain_no_read"
+patch = "tests/cases/drain_no_read.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "drain beat at the port with no drain read at the bank pins"
