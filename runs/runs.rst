@@ -18,6 +18,10 @@ the nearest to the plan's 80,000, so it was kept. LANES = 2 was not
 synthesized: the RTL stops elaboration for any value but 4 (see the README's
 open points).
 
+The two-lane slice ``wsg_slice_lanes2`` is built with ``make lanes2-final``
+in ``build/flow/lanes2``, and its setup and hold are OpenSTA's on the flow's
+parasitics, one session a mode and corner.
+
 .. list-table::
    :header-rows: 1
 
@@ -120,6 +124,17 @@ open points).
      - 8,325
      - 55,125
      - 62.1%
+   * - lanes2-first (two lanes, record lanes2-first)
+     - a91f588
+     - final
+     - +9.0
+     - 0
+     - +10.9
+     - 140
+     - 0
+     - 6,110
+     - 42,714
+     - 63.4%
 
 Sign-off runs, each on a frozen copy of a flow run's results:
 
