@@ -1,10 +1,11 @@
 # wsg_slice_lanes2 flow settings, on top of the four-lane ones
 
 # Floorplan
-# Until the derivative's RTL freeze the placed cell area is the plan's
-# estimate for two lanes. It must be set before the four-lane settings are
-# read, since they size the outline from it.
-export PLACED_CELL_AREA ?= 5800
+# The outline is frozen from the cell and tap area, without fill, of the
+# routed layout at RTL freeze (6,110 um2 of cells and 106 um2 of taps at the
+# plan's estimate of 5,800 um2). It must be set before the four-lane
+# settings are read, since they size the outline from it.
+export PLACED_CELL_AREA ?= 6216
 
 include $(dir $(DESIGN_CONFIG))config.mk
 
