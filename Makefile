@@ -270,32 +270,6 @@ early: $(RESULTS)/3_place.def
 # The final stage writes the netlist beside the database.
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
 
-# Sign-off: the command's whole run on the 1.0 layout and on the ECO's, then
-# the project's own scripts on both; all must pass. The views are built
-# first, since sign-off holds the committed ones to the ECO's. RECORD=1 also
-# writes the runs' figures to runs/signoff.csv.
-SIGNOFF_FLAGS = $(if $(RECORD),--record)
-SIGNOFF_INPUTS = $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEW_FILES) \
-    $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
-    $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR)) $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/wsg_slice.v
-run_signoff = status=0; \
-	signoff run signoff/wsg_slice.toml -j $(THREADS) $(1) || status=1; \
-	signoff run signoff/wsg_slice_eco.toml -j $(THREADS) $(1) || status=1; \
-	scripts/own_checks.sh $(RESULTS) build/checks/$(2) $(VIEWS_DIR) || status=1; \
-	scripts/own_checks.sh $(ECO_RESULTS) build/checks/$(2)-eco $(ECO_VIEWS_DIR) || status=1; \
-	exit $$status
-
-signoff: $(SIGNOFF_INPUTS)
-	$(call run_signoff,$(SIGNOFF_FLAGS),final)
-
-# Release: the same under the release bars
-release: $(SIGNOFF_INPUTS)
-	$(call run_signoff,--release $(SIGNOFF_FLAGS),release)
-
-# Landing checks, as CI runs them
-ci:
-	scripts/ci.sh
-
 # Two-lane derivative
 # wsg_slice_lanes2 runs the same stages as the four-lane flow in a build
 # folder of its own, with flow/lanes2.mk read over flow/config.mk. Its sums
@@ -395,10 +369,21 @@ lanes2-picture:
 lanes2-clean:
 	rm -rf $(LANES2_DIR)
 
-clean:
-	rm -rf $(FLOW_DIR)
+# Two-lane sources for sign-off
+# The two-lane slice is checked on release 1.1's patched sources, as the ECO
+# configuration is, with the patched copy of its own design description
+# (design_lanes2.json) given the same paths.
+LANES2_BUILD := build/lanes2
+.PHONY: lanes2-src
+lanes2-src: $(LANES2_BUILD)/design.json
 
-FORCE:
+$(LANES2_BUILD)/design.json: $(ECO_BUILD)/design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  prefix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
+	  d["files"] = prefix(d["files"]); d["inc"] = prefix(d["inc"]); \
+	  d["bench"]["files"] = prefix(d["bench"]["files"]); d["bench"]["inc"] = prefix(d["bench"]["inc"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design_lanes2.json $(ECO_SRC) $@
 
 # Two-lane hand-off views and own checks
 # The views of wsg_slice_lanes2 come from its final layout by the steps of
@@ -447,18 +432,38 @@ lanes2-check-views: $(LANES2_VIEW_FILES)
 lanes2-own-checks: $(LANES2_VIEW_FILES) $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v
 	scripts/own_checks.sh $(LANES2_RESULTS) build/checks-lanes2/final $(LANES2_VIEWS_DIR) wsg_slice_lanes2
 
-# Two-lane sources for sign-off
-# The two-lane slice is checked on release 1.1's patched sources, as the ECO
-# configuration is, with the patched copy of its own design description
-# (design_lanes2.json) given the same paths.
-LANES2_BUILD := build/lanes2
-.PHONY: lanes2-src
-lanes2-src: $(LANES2_BUILD)/design.json
+# Sign-off: the command's whole run on the 1.0 layout, the ECO's and the
+# two-lane slice's, then the project's own scripts on all three; all must
+# pass. The views are built first, since sign-off holds the committed ones to
+# the ECO's. RECORD=1 also writes the runs' figures to runs/signoff.csv.
+# These rules come last, since they name every level's files.
+SIGNOFF_FLAGS = $(if $(RECORD),--record)
+SIGNOFF_INPUTS = $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEW_FILES) \
+    $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+    $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR)) $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/wsg_slice.v \
+    $(LANES2_RESULTS)/6_final.gds $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v \
+    $(LANES2_VIEW_FILES) $(LANES2_BUILD)/design.json
+run_signoff = status=0; \
+	signoff run signoff/wsg_slice.toml -j $(THREADS) $(1) || status=1; \
+	signoff run signoff/wsg_slice_eco.toml -j $(THREADS) $(1) || status=1; \
+	signoff run signoff/wsg_slice_lanes2.toml -j $(THREADS) $(1) || status=1; \
+	scripts/own_checks.sh $(RESULTS) build/checks/$(2) $(VIEWS_DIR) || status=1; \
+	scripts/own_checks.sh $(ECO_RESULTS) build/checks/$(2)-eco $(ECO_VIEWS_DIR) || status=1; \
+	scripts/own_checks.sh $(LANES2_RESULTS) build/checks/$(2)-lanes2 $(LANES2_VIEWS_DIR) wsg_slice_lanes2 || status=1; \
+	exit $$status
 
-$(LANES2_BUILD)/design.json: $(ECO_BUILD)/design.json
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  prefix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
-	  d["files"] = prefix(d["files"]); d["inc"] = prefix(d["inc"]); \
-	  d["bench"]["files"] = prefix(d["bench"]["files"]); d["bench"]["inc"] = prefix(d["bench"]["inc"]); \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design_lanes2.json $(ECO_SRC) $@
+signoff: $(SIGNOFF_INPUTS)
+	$(call run_signoff,$(SIGNOFF_FLAGS),final)
+
+# Release: the same under the release bars
+release: $(SIGNOFF_INPUTS)
+	$(call run_signoff,--release $(SIGNOFF_FLAGS),release)
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
