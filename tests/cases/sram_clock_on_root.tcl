@@ -1,8 +1,10 @@
 #!/usr/bin/env tclsh
-# One grid bank's clock pin moved from its own buffer to the root buffer's output: tclsh sram_clock_on_root.tcl IN OUT
+# One grid bank's clock pin moved from its own buffer to the root buffer's output: tclsh sram_clock_on_root.tcl IN OUT [BANK]
 
-lassign $argv in_file out_file
-set bank u_lane_2.u_bank_2.u_ram
+lassign $argv in_file out_file bank
+if {$bank eq ""} {
+  set bank u_lane_2.u_bank_2.u_ram
+}
 set handle [open $in_file]
 set text [read $handle]
 close $handle

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Runs each of the project's own checks on the real design and on a copy with
 # one fault. The good run must not fail the item and the faulty one must.
-# Arguments pick the groups (floorplan floorplan_lanes2 xcheck vt timing views),
-# all by default.
+# Arguments pick the groups (floorplan floorplan_lanes2 xcheck vt timing views
+# own_lanes2), all by default.
 
 cd "$(dirname "$0")/../.." || exit 1
 
@@ -16,7 +16,7 @@ out=build/checks/bad
 mkdir -p "$out"
 views=${VIEWS_DIR:-build/flow/base/views}
 lanes2_results=${LANES2_RESULTS:-build/flow/lanes2/results/asap7/wsg_slice_lanes2/base}
-groups=${*:-floorplan floorplan_lanes2 xcheck vt timing views}
+groups=${*:-floorplan floorplan_lanes2 xcheck vt timing views own_lanes2}
 passed=0
 failed=0
 
@@ -60,11 +60,12 @@ layout_case() {
     || { fail "$4: the edit did not apply (see $3.log)"; return 1; }
 }
 
-# A copy of the views folder, each view a link to the real one
+# A copy of a views or results folder ($views by default), each file a link
+# to the real one
 views_copy() {
   rm -rf "$1"
   mkdir -p "$1"
-  for file in "$views"/*; do
+  for file in "${2:-$views}"/*; do
     ln -s "$(realpath "$file")" "$1/"
   done
 }
@@ -179,6 +180,57 @@ CASES
       VIEWS_DIR=$out/${fault%%:*} OUT=$out/${fault%%:*}.run scripts/check_views.sh lef >"$out/${fault%%:*}.log" 2>&1
       expect "${fault%%:*}" "${fault#*:} " "$out/views_good.log" "$out/${fault%%:*}.log"
     done
+    ;;
+  own_lanes2)
+    # The two-lane settings of own_checks.sh, on faulty copies of the
+    # derivative's final netlist, parasitics and views
+    bad=build/checks-lanes2/bad
+    views2=${LANES2_VIEWS_DIR:-build/flow/lanes2/views}
+    need "$lanes2_results/6_final.v" "$lanes2_results/6_final.spef" "$views2/wsg_slice_lanes2.lef" \
+      "$views2/wsg_slice_lanes2_ss.lib" || continue
+    mkdir -p "$bad"
+    good=$bad/good
+    ONLY="endpoints sram_clock views" scripts/own_checks.sh "$lanes2_results" "$good" "$views2" wsg_slice_lanes2 \
+      >"$good.log" 2>&1
+
+    views_copy "$bad/stall_copy_renamed" "$lanes2_results"
+    for file in 6_final.v 6_final.spef; do
+      rm "$bad/stall_copy_renamed/$file"
+      sed -f tests/cases/stall_copy_renamed.sed "$lanes2_results/$file" >"$bad/stall_copy_renamed/$file"
+    done
+    ONLY=endpoints scripts/own_checks.sh "$bad/stall_copy_renamed" "$bad/stall_copy_renamed.run" "$views2" \
+      wsg_slice_lanes2 >"$bad/stall_copy_renamed.log" 2>&1
+    expect lanes2_stall_copy_renamed 'stall_registers ' "$good/endpoints.log" "$bad/stall_copy_renamed.run/endpoints.log"
+    expect lanes2_broadcast_lane_renamed 'broadcast_lanes ' "$good/endpoints.log" \
+      "$bad/stall_copy_renamed.run/endpoints.log"
+
+    views_copy "$bad/sram_clock_on_root" "$lanes2_results"
+    rm "$bad/sram_clock_on_root/6_final.v"
+    tclsh tests/cases/sram_clock_on_root.tcl "$lanes2_results/6_final.v" "$bad/sram_clock_on_root/6_final.v" \
+      u_lane_1.g_second_slot.u_bank_6.u_ram
+    ONLY=sram_clock scripts/own_checks.sh "$bad/sram_clock_on_root" "$bad/sram_clock_on_root.run" "$views2" \
+      wsg_slice_lanes2 >"$bad/sram_clock_on_root.log" 2>&1
+    expect lanes2_sram_clock_on_root 'sram_clock +u_lane_1\.g_second_slot\.u_bank_6\.u_ram:' "$good/sram_clock.log" \
+      "$bad/sram_clock_on_root.run/sram_clock.log"
+
+    views_copy "$bad/views" "$views2"
+    rm "$bad/views/wsg_slice_lanes2.lef" "$bad/views/wsg_slice_lanes2_ss.lib"
+    sed -f tests/cases/lef_macro_renamed.sed "$views2/wsg_slice_lanes2.lef" >"$bad/views/wsg_slice_lanes2.lef"
+    sed -f tests/cases/liberty_cell_renamed.sed "$views2/wsg_slice_lanes2_ss.lib" >"$bad/views/wsg_slice_lanes2_ss.lib"
+    FLAT_TABLES=$good/views ONLY=views scripts/own_checks.sh "$lanes2_results" "$bad/views.run" "$bad/views" \
+      wsg_slice_lanes2 >"$bad/views.log" 2>&1
+    expect lanes2_lef_macro_renamed 'lef_size ' "$good/views.log" "$bad/views.run/views.log"
+    expect lanes2_liberty_cell_renamed 'liberty_ss +no table' "$good/views.log" "$bad/views.run/views.log" optional
+
+    XCHECK_TOP=wsg_slice_lanes2 XCHECK_DIR=$bad/xcheck_good tests/xcheck/run.sh >"$bad/xcheck_good.log" 2>&1
+    rm -rf "$bad/rtl"
+    cp -r rtl "$bad/rtl"
+    if patch -s -d "$bad/rtl" -p1 <tests/cases/drain_no_reset.patch >"$bad/xcheck_patch.log" 2>&1; then
+      RTL_DIR=$bad/rtl XCHECK_TOP=wsg_slice_lanes2 XCHECK_DIR=$bad/xcheck tests/xcheck/run.sh >"$bad/xcheck_bad.log" 2>&1
+      expect lanes2_drain_no_reset 'reset_xcheck' "$bad/xcheck_good.log" "$bad/xcheck_bad.log"
+    else
+      fail "lanes2_drain_no_reset: the patch no longer applies to rtl/wsg_drain.sv"
+    fi
     ;;
   *)
     fail "no group $group"
