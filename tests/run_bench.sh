@@ -114,18 +114,23 @@ fi
 # One run: its log, its verdict and its time
 run_one() {
   local plusargs="$1${extra:+ $extra}"
-  local name log start status
+  local name log start status exit_status
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$logs/$name.log"
   start=$(date +%s.%N)
+  exit_status=0
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    "$binary" $plusargs $error_limit "+period_ns=$period_ns" > "$log" 2>&1 || true
+    "$binary" $plusargs $error_limit "+period_ns=$period_ns" > "$log" 2>&1 || exit_status=$?
   else
     make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files$suffix.f" \
-      BENCH_PLUSARGS="$plusargs +period_ns=$period_ns" BENCH_LOG="$log" || true
+      BENCH_PLUSARGS="$plusargs +period_ns=$period_ns" BENCH_LOG="$log" >> "$log" 2>&1 || exit_status=$?
   fi
-  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -Eq 'BENCH FAIL|%Error' "$log"; then
+
+  # A failed assertion can leave BENCH PASS as the last line, and only the
+  # exit status or its own line shows it.
+  if [ "$exit_status" = 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] \
+    && ! grep -Eq 'BENCH FAIL|%Error|^ERROR' "$log"; then
     status=PASS
   else
     status=FAIL
@@ -134,6 +139,9 @@ run_one() {
 
   # each kind of failure once, numbers aside
   if [ "$status" = FAIL ]; then
+    if [ "$exit_status" != 0 ]; then
+      echo "  exit status $exit_status"
+    fi
     grep -E '%Error|^ERROR' "$log" | grep -v 'Verilog \$stop' \
       | awk '{ kind = $0; sub(/^\[[0-9]+\] /, "", kind); gsub(/[0-9]+/, "N", kind); if (!seen[kind]++) print "  " $0 }' \
       | head -n 12 | cut -c 1-300
