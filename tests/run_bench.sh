@@ -123,7 +123,7 @@ run_one() {
     # shellcheck disable=SC2086
     "$binary" $plusargs $error_limit "+period_ns=$period_ns" > "$log" 2>&1 || exit_status=$?
   else
-    make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files$suffix.f" \
+    make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files$suffix.f" BENCH_CACHE="$build/cache$suffix" \
       BENCH_PLUSARGS="$plusargs +period_ns=$period_ns" BENCH_LOG="$log" >> "$log" 2>&1 || exit_status=$?
   fi
 
