@@ -1,64 +1,95 @@
 #!/usr/bin/env bash
-# Landing checks of wsg_slice, from a clean checkout
+# Landing checks of wsg_slice and wsg_slice_lanes2, from a clean checkout
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+# The two macros run side by side, each with its own thread count.
+threads=${THREADS:-7}
 # the floorplan check and the scan shift read the platform from here
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 results=build/flow/base/results/asap7/wsg_slice/base
-passed=0
-failed=0
-failures=()
+lanes2=build/flow/lanes2/results/asap7/wsg_slice_lanes2/base
+mkdir -p build/ci
+rm -f build/ci/steps.txt
 
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "== $name"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a build/ci/steps.txt
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -15 "$log" | sed 's/^/    /'
+    } | tee -a build/ci/steps.txt
   fi
 }
 
+four_lanes() {
+  # Function: bench, coverage and mutants
+  step function signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/signoff-function \
+    --only lock,design,bench,coverage,mutants
+  step unit tests/unit/run.sh
+  step reset_xcheck tests/xcheck/run.sh
 
-mkdir -p build/ci
+  # Flow at full size through detailed routing
+  step flow make place route THREADS="$threads"
+  step floorplan env DEF=$results/3_place.def FLOW_CONFIG=flow/config.mk \
+    SCAN_CHAINS=$results/scan_chains.txt \
+    openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
+  step early signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/signoff-early \
+    --early $results/3_place.def
+  step routed signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/signoff-routed \
+    -D final=5_route --only macros,grid,routing,constrained,sdc,exceptions,slack
+  step equiv make equiv NETLIST=$results/5_route.odb
+  step scan_shift scripts/scan_shift_sim build/equiv/5_route/layout.v $results/scan_chains.txt build/ci/scan_shift
 
-# Function: bench, coverage and mutants
-step function signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/signoff-function \
-  --only lock,design,bench,coverage,mutants
-step unit tests/unit/run.sh
-step reset_xcheck tests/xcheck/run.sh
+  # Release 1.1: the ECO on this run's routed database, its configuration's
+  # function checks on the patched sources, and its netlist against the
+  # patched RTL. The start is given in the environment, since make's command
+  # line is part of every stage's input sum.
+  step eco env ECO_START=$results/5_route.odb make eco-layout THREADS="$threads"
+  step eco_function signoff run signoff/wsg_slice_eco.toml -j "$threads" \
+    --out build/ci/signoff-eco --only lock,design,bench
+  step eco_equiv env ECO_NETLIST=build/flow/base/results/asap7/wsg_slice/eco/6_1_fill.odb \
+    make equiv-eco THREADS="$threads"
+}
 
-# Flow at full size through detailed routing
-step flow make place route THREADS="$threads"
-step floorplan env DEF=$results/3_place.def FLOW_CONFIG=flow/config.mk \
-  SCAN_CHAINS=$results/scan_chains.txt \
-  openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
-step early signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/signoff-early \
-  --early $results/3_place.def
-step routed signoff run signoff/wsg_slice.toml -j "$threads" --out build/ci/signoff-routed \
-  -D final=5_route --only macros,grid,routing,constrained,sdc,exceptions,slack
-step equiv make equiv NETLIST=$results/5_route.odb
-step scan_shift scripts/scan_shift_sim build/equiv/5_route/layout.v $results/scan_chains.txt build/ci/scan_shift
+two_lanes() {
+  # Function: bench, coverage and mutants on the patched sources, the same
+  # drain beats as at four lanes, and the reset check
+  step lanes2_function signoff run signoff/wsg_slice_lanes2.toml -j "$threads" \
+    --out build/ci/signoff-lanes2-function --only lock,design,bench,coverage,mutants
+  step lanes2_beats env BENCH_BUILD=build/ci/compare_lanes tests/compare_lanes.sh --quick
+  step lanes2_reset_xcheck env XCHECK_TOP=wsg_slice_lanes2 XCHECK_DIR=build/checks/xcheck-lanes2 tests/xcheck/run.sh
 
-# Release 1.1: the ECO on this run's routed database, its configuration's
-# function checks on the patched sources, and its netlist against the
-# patched RTL. The start is given in the environment, since make's command
-# line is part of every stage's input sum.
-step eco env ECO_START=$results/5_route.odb make eco-layout THREADS="$threads"
-step eco_function bash -c "make eco-src && signoff run signoff/wsg_slice_eco.toml -j $threads \
-  --out build/ci/signoff-eco --only lock,design,bench"
-step eco_equiv env ECO_NETLIST=build/flow/base/results/asap7/wsg_slice/eco/6_1_fill.odb \
-  make equiv-eco THREADS="$threads"
+  # Flow at full size through detailed routing
+  step lanes2_flow make lanes2-place lanes2-route THREADS="$threads"
+  step lanes2_floorplan env DEF=$lanes2/3_place.def FLOW_CONFIG=flow/lanes2.mk \
+    SCAN_CHAINS=$lanes2/scan_chains.txt \
+    openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
+  step lanes2_early signoff run signoff/wsg_slice_lanes2.toml -j "$threads" --out build/ci/signoff-lanes2-early \
+    --early $lanes2/3_place.def
+  step lanes2_routed signoff run signoff/wsg_slice_lanes2.toml -j "$threads" --out build/ci/signoff-lanes2-routed \
+    -D final=5_route --only macros,grid,routing,constrained,sdc,exceptions,slack
+  step lanes2_equiv make equiv-lanes2 LANES2_NETLIST=$lanes2/5_route.odb
+  step lanes2_scan_shift scripts/scan_shift_sim build/equiv-lanes2/5_route/layout.v $lanes2/scan_chains.txt \
+    build/ci/scan_shift_lanes2
+}
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+start=$SECONDS
+# release 1.1's patched sources, which both macros' function checks read
+step sources make eco-src lanes2-src
+
+four_lanes > build/ci/four_lanes.out 2>&1 &
+two_lanes > build/ci/two_lanes.out 2>&1 &
+wait
+cat build/ci/four_lanes.out build/ci/two_lanes.out
+
+passed=$(grep -c '^PASS' build/ci/steps.txt)
+failed=$(grep -c '^FAIL' build/ci/steps.txt)
+echo "failed steps: $(grep '^FAIL' build/ci/steps.txt | cut -d' ' -f2 | tr '\n' ' ')"
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
