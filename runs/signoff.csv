@@ -151,3 +151,79 @@ wsg_slice_eco,setup_slack_ns,0.018043
 wsg_slice_eco,synth_cells,49861
 wsg_slice_eco,timed_endpoints,42885
 wsg_slice_eco,wire_length_um,425678
+wsg_slice_lanes2,bench_active_cycles,122880
+wsg_slice_lanes2,bench_active_share_pct,85.88
+wsg_slice_lanes2,bench_beats_drained,12288
+wsg_slice_lanes2,bench_clear_share_pct,0
+wsg_slice_lanes2,bench_cycles_per_vis,74.53
+wsg_slice_lanes2,bench_drain_share_pct,14.08
+wsg_slice_lanes2,bench_first_half_active_cycles,61440
+wsg_slice_lanes2,bench_first_half_active_share_pct,85.87
+wsg_slice_lanes2,bench_first_half_clear_share_pct,0
+wsg_slice_lanes2,bench_first_half_drain_share_pct,14.09
+wsg_slice_lanes2,bench_first_half_hazard_share_pct,0
+wsg_slice_lanes2,bench_first_half_idle_cycles,30
+wsg_slice_lanes2,bench_first_half_idle_share_pct,0.04
+wsg_slice_lanes2,bench_first_half_stall_clear_cycles,0
+wsg_slice_lanes2,bench_first_half_stall_drain_cycles,10082
+wsg_slice_lanes2,bench_first_half_stall_hazard_cycles,0
+wsg_slice_lanes2,bench_first_half_stall_table_cycles,0
+wsg_slice_lanes2,bench_first_half_table_share_pct,0
+wsg_slice_lanes2,bench_first_half_vis_gridded,960
+wsg_slice_lanes2,bench_first_half_vis_per_cycle,0.01342
+wsg_slice_lanes2,bench_first_half_window_cycles,71552
+wsg_slice_lanes2,bench_hazard_model_cycles,0
+wsg_slice_lanes2,bench_hazard_share_pct,0
+wsg_slice_lanes2,bench_idle_cycles,60
+wsg_slice_lanes2,bench_idle_share_pct,0.04
+wsg_slice_lanes2,bench_second_half_active_cycles,61440
+wsg_slice_lanes2,bench_second_half_active_share_pct,85.89
+wsg_slice_lanes2,bench_second_half_clear_share_pct,0
+wsg_slice_lanes2,bench_second_half_drain_share_pct,14.07
+wsg_slice_lanes2,bench_second_half_hazard_share_pct,0
+wsg_slice_lanes2,bench_second_half_idle_cycles,30
+wsg_slice_lanes2,bench_second_half_idle_share_pct,0.04
+wsg_slice_lanes2,bench_second_half_stall_clear_cycles,0
+wsg_slice_lanes2,bench_second_half_stall_drain_cycles,10067
+wsg_slice_lanes2,bench_second_half_stall_hazard_cycles,0
+wsg_slice_lanes2,bench_second_half_stall_table_cycles,0
+wsg_slice_lanes2,bench_second_half_table_share_pct,0
+wsg_slice_lanes2,bench_second_half_vis_gridded,960
+wsg_slice_lanes2,bench_second_half_vis_per_cycle,0.01342
+wsg_slice_lanes2,bench_second_half_window_cycles,71537
+wsg_slice_lanes2,bench_stall_clear_cycles,0
+wsg_slice_lanes2,bench_stall_drain_cycles,20149
+wsg_slice_lanes2,bench_stall_hazard_cycles,0
+wsg_slice_lanes2,bench_stall_table_cycles,0
+wsg_slice_lanes2,bench_stress_active_cycles,15552
+wsg_slice_lanes2,bench_stress_beats_drained,8704
+wsg_slice_lanes2,bench_stress_end_ns,26022
+wsg_slice_lanes2,bench_stress_idle_cycles,422
+wsg_slice_lanes2,bench_stress_stall_clear_cycles,258
+wsg_slice_lanes2,bench_stress_stall_drain_cycles,12372
+wsg_slice_lanes2,bench_stress_stall_hazard_cycles,0
+wsg_slice_lanes2,bench_stress_stall_table_cycles,8152
+wsg_slice_lanes2,bench_stress_start_ns,6078
+wsg_slice_lanes2,bench_stress_vis_gridded,243
+wsg_slice_lanes2,bench_stress_vis_interval_cycles,64
+wsg_slice_lanes2,bench_sustained_end_ns,111728
+wsg_slice_lanes2,bench_sustained_start_ns,10278
+wsg_slice_lanes2,bench_table_share_pct,0
+wsg_slice_lanes2,bench_vis_gridded,1920
+wsg_slice_lanes2,bench_vis_interval_cycles,64
+wsg_slice_lanes2,bench_vis_per_cycle,0.01342
+wsg_slice_lanes2,bench_vis_per_second,1.89197e+07
+wsg_slice_lanes2,bench_window_cycles,143089
+wsg_slice_lanes2,cell_area_um2,6141.99
+wsg_slice_lanes2,core_area_um2,29254.4
+wsg_slice_lanes2,die_area_um2,30013.3
+wsg_slice_lanes2,excepted_endpoints,588
+wsg_slice_lanes2,exceptions,20
+wsg_slice_lanes2,hold_slack_ns,0.01124
+wsg_slice_lanes2,max_delays_ns,15.709
+wsg_slice_lanes2,period_ns,0.709
+wsg_slice_lanes2,power_mw,103.531
+wsg_slice_lanes2,setup_slack_ns,0.029181
+wsg_slice_lanes2,synth_cells,34647
+wsg_slice_lanes2,timed_endpoints,33211
+wsg_slice_lanes2,wire_length_um,627926
