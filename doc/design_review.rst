@@ -10,7 +10,8 @@ come from the first check of the plan and R14 to R18 from a second one. R19
 and R20 were found while the specification was written, and R21 to R24 by the
 first layout and sign-off runs and by the testbench. R25 to R32 come from a
 reading of the signed-off work before release, and R33 to R36 from a
-reading of release 1.0. Bench runs are named by
+reading of release 1.0. Rows D1 to D3, in their own table below, come
+from the check of the two-lane derivative. Bench runs are named by
 their ``+test`` argument (specification, section Verification and sign-off).
 
 .. list-table::
@@ -381,3 +382,70 @@ SS with room, and the first drain beat reaches the port three cycles after its
 read. Without the early SRAM clock, hold at the SRAM inputs at FF is short by
 about 10 to 25 ps per input, depending on the driving flop, and the
 specification's section SRAM hold at FF shows how the early clock recovers it.
+
+Two-lane derivative
+===================
+
+The plan's section on the two-lane derivative was checked the same way
+against the requirements and the released four-lane specification before
+any derivative work, looking for faults in ordinary operation, at limits and
+mode changes, and against the budgets. Rows D1 to D3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With no west column in the bank rows the central band is about 54 um
+       high, and the 42 um table, flush with the west edge under the north
+       bank row, leaves about 12 um of the band's west edge free. The 130
+       stream pins need about 12.5 um at two M4 tracks each, and a pin in
+       front of the table cannot reach east on M4, which the macro blocks.
+     - serious
+     - The stream pins span the band's whole height, those in front of the
+       table on M6 over the macro, and ingress sits east of and below the
+       table. The 20 to 40 um of extra wire are checked against the 320 ps
+       budgets.
+     - the floorplan check's pin side and layer items (31 stream pins on M4,
+       99 on M6) and sign-off's port budgets and slack at SS, which pass on
+       the frozen layout with at least +68.3 ps at the stream inputs
+       (``runs/lanes2-freeze.rst``)
+   * - D2
+     - The plan gave a bank about 2 mW on the sustained run, since it is
+       accessed half as often, and added 1.0 mW per SRAM. The SRAM Liberty
+       charges 1.345 pJ on every clock edge, enabled or not, and the bank
+       clocks are not gated, so a bank draws 3.9 mW at two lanes too, and
+       straps sized for 3 mW would fail the drop.
+     - moderate
+     - 3.9 mW a bank in the plan and the four-lane strap sizing kept; 0.8 mW
+       added to every SRAM, so that the table, about 0.2 mW by its Liberty,
+       takes at least 1 mW.
+     - sign-off's ir check at SS (1.07% on VDD, 1.29% on VSS), and the
+       instance report of the sustained run: the table 0.39 mW and a bank
+       3.95 mW by the Liberty (``runs/lanes2-freeze.rst``)
+   * - D3
+     - The released RTL stops elaboration for any lane count but 4 and wires
+       lane j to slot j, and the PSLVERR fix of release 1.1 exists only as a
+       patch. Any edit to the shared RTL can change the four-lane
+       synthesis, so that make no longer rebuilds the shipped 1.0 DEF and
+       1.1 layout.
+     - moderate
+     - The units take LANES = 2 or 4 and elaborate at 4 exactly as before;
+       the two-lane top is a file of its own with release 1.1's PSLVERR
+       gate, checked on the patched sources as release 1.1 is.
+     - ``make equiv-release`` (release 1.0's synthesis byte for byte equal
+       to today's four-lane synthesis, and EQUIVALENT to today's RTL), the
+       1.0 DEF hash and both four-lane configurations passing with their
+       record unchanged (run ``signoff-both-macros``, ``runs/signoff-both-macros.rst``)
+
+The check also worked through cases that hold: the hazard hold is always 0
+at two lanes, the phase rule holds at the switch between a lane's two
+slots, table reads, load mode and drains stall both lanes together on even
+phases, layers 255 to 258 map onto the two lanes correctly, and the first
+drain beat still leaves 3 cycles after its read.
+

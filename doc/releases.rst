@@ -2,6 +2,13 @@
 wsg_slice releases
 ==================
 
+Each release below is of the four-lane macro ``wsg_slice``. The two-lane
+macro ``wsg_slice_lanes2`` has reached its RTL freeze and a first full pass
+at its frozen outline, and has no release yet; the README gives its status.
+Its work left both releases as they were: make rebuilds the 1.0 DEF and the
+1.1 layout unchanged, and today's four-lane synthesis is release 1.0's
+netlist byte for byte.
+
 Release 1.1
 ===========
 

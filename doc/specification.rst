@@ -13,9 +13,11 @@ at SS, 0.63 V, 100 C with 5% OCV.
 
 The size of the design is set by ``LANES``, the number of layer lanes. We
 build 4 lanes, which accept one visibility per 32 cycles outside stalls and
-come to about 80,000 cells and 17 SRAM macros (``fakeram_256x64``). Two lanes
-are the accepted fallback at 64 cycles a visibility and about 52,000 cells.
-Everything below assumes 4.
+come to about 49,000 synthesized cells (the plan estimated 80,000) and 17 SRAM
+macros (``fakeram_256x64``). Two lanes take 64 cycles a visibility and
+synthesize to about 34,700 cells (the plan estimated 52,000, later 34,000).
+They are built as a second macro, ``wsg_slice_lanes2``, which the section
+Two-lane slice describes. All other sections assume 4.
 
 What the ports and registers show is specified in *wsg_slice interface*. This
 document explains how the slice produces that behaviour and derives its
@@ -1152,7 +1154,7 @@ one, so clears would not clear.
    * - ``test=registers``
      - register map, strobes, unmapped and read-only addresses, PSLVERR cases, core registers during a core reset, and the reset pins in ``scan_mode``
    * - ``test=pslverr_reset`` (from release 1.1)
-     - ``presetn`` falling in each ``pclk`` cycle of a transfer that ends with PSLVERR, answered by the APB side during a core reset and by the core (a table write outside load mode)
+     - ``presetn`` falling in each ``pclk`` cycle of a transfer that ends with PSLVERR, at six phases within the cycle and four of ``clk``, answered by the APB side during a core reset and by the core (a table write outside load mode); the edge at which the error is registered is observed at the pins
 
 Sign-off is the installed ``signoff`` command, configured in
 ``signoff/wsg_slice.toml`` for release 1.0 and ``signoff/wsg_slice_eco.toml``
@@ -1161,8 +1163,19 @@ and the shared ``signoff/wsg_slice.common.toml``. From release 1.1 the bench
 also holds PSLVERR to 0 in every ``pclk`` cycle where PREADY is 0, and
 release 1.1's runs come from the sources with the patches in ``eco/``. The workload run prints
 ``FIGURE vis_interval_cycles X``, the cycles per gridded visibility outside
-stall and idle cycles, held to at most 32. Short scripts of the project check
-the rest:
+stall and idle cycles, held to at most 32. The two-lane slice has its own
+configuration, ``signoff/wsg_slice_lanes2.toml``, with the locked
+``signoff/wsg_slice_lanes2.limits.toml`` (at most 64 cycles a visibility),
+and runs the same bench with ``WSG_LANES2`` defined, on release 1.1's patched
+sources. At two lanes the bench holds the hazard stall counter and the
+model's hold sum to 0 in every run. In both slices the project's SRAM model
+also fails a read of an address whose write-back from an earlier read is
+still owed, and ``tests/compare_lanes.sh`` runs the workload, drain, drop and
+registers runs at both lane counts from the same seed and fails unless the
+signatures of all drain beats agree. The APB unit bench checks the part of
+the PSLVERR gate that lies in the APB block: its PSLVERR stays high into an
+APB reset only in the first cycle and only with PREADY's flop set. Short
+scripts of the project check the rest:
 
 - utilization, keep-outs, pin sides, macro orientation, channel widths, chains
   and routing layers of the placed design,
@@ -1205,6 +1218,252 @@ six stall copies, and the broadcast endpoints are the inputs of the four
 lanes' broadcast registers. The second is the sustained run's throughput,
 CYC_ACTIVE / VIS_GRIDDED, with the stall cycles by cause from the slice's
 counters.
+
+Two-lane slice
+==============
+
+``wsg_slice_lanes2`` is a second hard macro built from the same RTL with two
+layer lanes, for chips that trade throughput for area. Its top,
+``rtl/wsg_slice_lanes2.sv``, wires the shared units with ``LANES`` = 2 and
+carries release 1.1's PSLVERR gate. Its ports, clocks, modes, resets, scan
+chains, budgets and the 17 SRAMs are those of ``wsg_slice``, and
+*wsg_slice interface*, section Two-lane slice, lists what differs at the
+ports. Everything in the sections above holds for it unless this section
+says otherwise.
+
+The units take ``LANES`` = 2 or 4 and stop elaboration for any other value.
+At 4 they elaborate as before: the four-lane synthesis of today's RTL is,
+byte for byte, the netlist of release 1.0 (``make equiv-release``, which
+also proves it equal to the RTL), so make still rebuilds the released
+layouts.
+
+Schedule
+--------
+
+Lane j owns slots 2j and 2j+1 and their eight banks, two stripes. For each
+visibility it issues slot 2j's footprint in cycles 0 to 31 and slot 2j+1's in
+cycles 32 to 63, with the same row and bank-pair order, addresses, phase rule
+and five-cycle read-modify-write as at four lanes. Both lanes work at once,
+lane 0 on slots 0 and 1, lane 1 on slots 2 and 3. Layer L still lives in
+slot L mod 4, so the layer weight that a lane applies follows the slot it is
+on.
+
+The evaluator counts 64 steps a visibility instead of 32. Step s makes the
+row weight of row (s mod 32) / 4 in P0 to P3, as before, and strobes it into
+lane s mod 4, for slot 2(s mod 4) + s / 32. Steps with s mod 4 = 2 or 3
+strobe no lane, since only lanes 0 and 1 exist, and the row strobe still
+comes with s mod 4 = 3, so each lane forms its weighted visibility for a row
+in the same cycles as at four lanes. At P8 step s becomes the same two bank
+addresses as step s mod 32 at four lanes, and the broadcast pair index gains
+a bit, s / 32, that names the slot. A lane reads banks 4(s/32) + 2(s mod 2)
+and the next one, that is banks 0 to 3 in the first half and 4 to 7 in the
+second.
+
+Hazard
+------
+
+A slot is read in the same half of every visibility, so the last read of
+slot 2j in visibility n comes in its cycle 31 and the first read of slot 2j
+in n+1 in that visibility's cycle 0, 33 cycles later, against the 6 cycles
+that a write-back needs. The same holds for slot 2j+1. No read can meet an
+outstanding write-back, so the hazard hold is always 0 and the hazard unit
+leaves that cause out (``HAZARD_HOLD``). It keeps the drain, table and
+post-reset causes and the even-phase rule. At the switch between the halves
+the phase rule holds as well: banks 2 and 3 of slot 2j read in cycle 31 are
+written back in 36, and slot 2j+1's banks 0 and 1 are first read in 32, on
+an even phase, in the other stripe. STALL_HAZARD reads 0 in every run, and the
+testbench's read-after-write check at the bank pins stays in force.
+
+Lanes, stall and drain
+----------------------
+
+A lane keeps one head and one tail, shared by its two slots. Row weights,
+the weighted visibility and the lane products are formed once a cycle, and
+the tail's operand and sum registers sit in the band between the lane's two
+channels. Each stripe keeps its own read holding and write registers in its
+channel beside its banks, so the 218 ps read and the bank write still end at
+a register next to the macro. The extra distance, the channel-to-band wire
+across one more stripe (about 49 um), falls into the transfer cycles t+2 and
+t+4 of the read-modify-write.
+
+The stall register feeds one copy per lane, one for the evaluator and one
+for the skid buffer's pop, four copies in all. A lane copy drives the read
+enables of both its stripes. The placed timing did not ask for a copy per
+stripe (see First layout below).
+
+The drain gives one read and one clear command per slot, and lane j takes
+those of slots 2j and 2j+1. A retiring layer is read from its slot's four
+banks in 256 consecutive cycles and leaves east as 256 beats, and the OR tree
+that joins the lanes' beats has two inputs. The first beat leaves 3 cycles
+after the drain's first read, as at four lanes. The ID register's low byte
+is 2.
+
+Size
+----
+
+The first synthesis of the two-lane top (commit 3d36691) gave 34,956 cells
+and 7,522 registers, and the RTL of the freeze (e3e5620) gives 34,664 cells
+and 7,522 registers, against the plan's 34,000 and the specification's
+earlier 52,000. The routed layout at the plan's outline holds 42,714 cells
+of 6,110 um² and 3,629 taps of 106 um², about 64% of the four-lane slice's.
+
+Floorplan
+---------
+
+The sixteen banks still need four stripes of two mirrored banks and a 14 um
+channel in each bank row, 4 x 47.93 + 3 x 1.05 = 194.87 um. There is no
+west column in the bank rows: at 62% the core is too narrow to keep one of
+the 14 um that a tapped column needs beside the stripes. The stripes
+therefore start at the west edge, and the width left over is the east
+column for the drain's output registers.
+
+At RTL freeze the routed layout held 6,216 um² of cells and taps, so
+
+- core area = (6,216 + 11,938) / 0.62 = 29,281 um²,
+- width = sqrt(1.5 x 29,281) = 209.57 um, 3,881 sites of 0.054 um
+  (209.574 um),
+- height = 209.57 / 1.5 = 139.71 um, snapped to 517 rows of 0.27 um
+  (139.59 um),
+- utilization = 18,154 / (209.574 x 139.59) = 62.1%,
+
+and the die is 211.73 x 141.75 um (30,013 um²). The stripes start at the
+core's west edge, so the east column is 209.57 - 194.87 = 14.71 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - place
+     - contents
+   * - four stripes
+     - from the west edge, 47.93 um each, 1.05 um apart
+     - two banks and a channel in each row; lane j's datapath in the band
+       under stripes 2j and 2j+1, its tail between their channels
+   * - kernel table
+     - west end of the central band, flush with the west edge, 0.24 um below
+       the north bank row, mirrored with its pins facing east
+     - the evaluator east of its pins
+   * - ingress, core reset synchronizer, counters
+     - the band east of and below the table
+     - beside the stream pins
+   * - APB and the crossing
+     - north end of stripe 0's channel
+     - under the APB pins
+   * - drain output registers
+     - east column, within the band
+     - beside the east pins
+
+The table stands five M4 tracks below the north bank row, because the router
+left a spacing fault between the bank's lowest pin and the table's edge
+where the two touched. The band's west half holds lane 0's head and tail, the
+evaluator, ingress and the counters. At the first placement it was 60% full
+against 29% for the east half, which holds lane 1 alone, and the densest
+10 um square, at APB, 68%. Placement regions as at four lanes keep each unit
+in its area, with one region per stripe channel for that stripe's registers
+and one per lane tail.
+
+Pins
+----
+
+The central band leaves only about 12 um of the west edge beside the table,
+less than the 130 stream pins need on M4, and a pin in front of the table
+cannot reach east on M4, which the macro blocks. The stream pins therefore
+span the band's whole height: the 31 below the table are on M4 and the 99 in
+front of it on M6, which crosses the macro to ingress and the evaluator. The
+20 to 40 um of extra wire cost about 1 ps per um against the 320 ps budgets.
+APB takes the north edge over stripe 0's channel mouth, scan the north edge
+over the east column, and the drain the east edge within the band.
+
+Clock plan
+----------
+
+``clk`` and ``rst_n`` enter over the channel mouth nearest the middle of the
+north edge, stripe 2's. The tree and the SRAM clocks follow the four-lane
+plan, with the same limits on each SRAM's lead over its drivers (3 ps at FF
+for a bank, -25 ps for the table, 35 ps at SS for both) and 60 ps of skew
+over every ``clk`` sink. At two lanes a bank's drivers sit across two
+stripes, so the lead over the flops near the bank, which the four-lane step
+aims at, can differ from the lead over its own drivers by up to 18 ps. An
+extra step after the four-lane one (``flow/lanes2_cts_after.tcl``) measures
+each bank's lead over its drivers and retries the feed and buffer size of any
+bank outside 15 to 28 ps at SS.
+
+Power
+-----
+
+A bank is accessed half as often, but the SRAM Liberty charges every clock
+edge whether or not the bank is enabled, and the bank clocks are not gated,
+so a bank still draws about 3.9 mW and the four-lane strap sizing is kept.
+The clock-gated table opens half as often, about 0.2 mW with its leakage.
+The sign-off adds 0.8 mW to every SRAM, so that the table takes at least the
+1 mW of the drop targets.
+
+First layout
+------------
+
+The layout at the frozen outline (commit 66ca5ba, record
+``runs/lanes2-freeze.rst``) routes with no router violation and passes every
+check of the sign-off command (runs ``signoff-lanes2-first`` and
+``signoff-lanes2-record``). Its figures, all from that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, utilization
+     - 211.73 x 141.75 um (30,013 um²), 62.2%
+   * - cells
+     - 34,647 synthesized, 43,383 routed (6,142 um²) and 4,283 taps
+   * - setup at SS, hold at FF (func)
+     - +29.2 ps, +11.2 ps
+   * - skew over all ``clk`` sinks
+     - 40.8 ps at SS, 34.4 ps at FF
+   * - SRAM clock leads
+     - banks 13.9 to 22.1 ps at FF and 23.0 to 27.5 ps at SS; table -3.8 ps
+       at FF and -9.1 ps at SS
+   * - static drop at SS, 0.8 mW added to each SRAM
+     - 1.07% on VDD, 1.29% on VSS
+   * - power on the sustained run, SS
+     - 103.5 mW (SRAMs 77.2 mW; table 0.39 mW and a bank 3.95 mW from the
+       Liberty alone)
+
+The stall and broadcast endpoints, timed as for the four-lane slice
+(``scripts/endpoints.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst setup slack at SS
+     - arrival at SS (spread)
+     - arrival at FF (spread)
+   * - from the stall register copies
+     - 101
+     - +119.5 ps
+     - 435 to 736 ps (302)
+     - 239 to 418 ps (179)
+   * - into the lanes' broadcast registers
+     - 200
+     - +128.0 ps
+     - 401 to 696 ps (294)
+     - 214 to 396 ps (182)
+   * - from the broadcast registers
+     - 680
+     - +31.6 ps
+     - 304 to 833 ps (529)
+     - 179 to 479 ps (300)
+
+A lane's stall copy reaches both its stripes with 119.5 ps to spare, so the
+copy per stripe that the plan held in reserve is not needed.
+
+The sustained run (``test=workload``, the same six tiles as at four lanes)
+grids 1,920 visibilities in 143,089 cycles: 122,880 active (85.88%), 20,149
+drain stall cycles (14.08%), 60 idle (0.04%), and no hazard, table or clear
+stall cycles. That is 64.00 cycles a visibility outside stalls and 74.53
+overall, 18.9 million visibilities a second at 1.41 GHz, against 33.1 million
+for the four-lane slice.
 
 Results
 =======

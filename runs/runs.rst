@@ -14,9 +14,10 @@ describes. Sign-off figures are in the records.
 Sizing. The first synthesis at LANES = 4 gave 47,210 cells (8,545
 registers; LVT 18.5%, RVT 56.7%, SLVT 24.7%), and the RTL of the freeze
 gives 49,409. Four lanes is the largest value the architecture allows and
-the nearest to the plan's 80,000, so it was kept. LANES = 2 was not
-synthesized: the RTL stops elaboration for any value but 4 (see the README's
-open points).
+the nearest to the plan's 80,000, so it was kept. LANES = 2 is built as the
+second macro ``wsg_slice_lanes2``: its first synthesis (3d36691) gave 34,956
+cells and 7,522 registers, and the RTL of its freeze (e3e5620) gives 34,664
+cells and 7,522 registers.
 
 The two-lane slice ``wsg_slice_lanes2`` is built with ``make lanes2-final``
 in ``build/flow/lanes2``, and its setup and hold are OpenSTA's on the flow's
