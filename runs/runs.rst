@@ -136,6 +136,17 @@ parasitics, one session a mode and corner.
      - 6,110
      - 42,714
      - 63.4%
+   * - lanes2-freeze (two lanes, record lanes2-freeze)
+     - 66ca5ba
+     - final, GDS
+     - +23.6 (flow report)
+     - 0
+     - sign-off +11.2
+     - 1,451
+     - 0
+     - 6,142
+     - 43,383
+     - 62.2%
 
 Sign-off runs, each on a frozen copy of a flow run's results:
 
@@ -189,4 +200,16 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - PASS
      - +18.0
      - +11.1
+     - none
+   * - signoff-lanes2-first
+     - lanes2-freeze (66ca5ba)
+     - FAIL
+     - +29.2
+     - +11.2
+     - record (no row for the two-lane slice yet)
+   * - signoff-lanes2-record
+     - lanes2-freeze (66ca5ba), with --record
+     - PASS
+     - +29.2
+     - +11.2
      - none
