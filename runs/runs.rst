@@ -213,3 +213,15 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +29.2
      - +11.2
      - none
+   * - signoff-both-macros, 1.0 and ECO configurations
+     - rebuilt from a clean checkout of 65dfb24 (same DEFs as 1.0 and 1.1)
+     - PASS, record 78 of 78 each
+     - +18.0
+     - +11.1
+     - none
+   * - signoff-both-macros, two-lane configuration
+     - lanes2-freeze rebuilt from the same checkout
+     - PASS, record 78 of 78
+     - +29.2
+     - +11.2
+     - none (own scripts: floorplan and views, ``signoff/pending``)
