@@ -27,7 +27,7 @@ diff --git a/design_lanes2.json b/design_lanes2.json
 diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
 --- a/tb/wsg_slice_tb.sv
 +++ b/tb/wsg_slice_tb.sv
-@@ -1899,13 +1899,18 @@
+@@ -1902,13 +1902,18 @@
      cut_fall_time = $realtime;
    end
  
@@ -49,7 +49,7 @@ diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
      end
    end
  
-@@ -2639,6 +2644,302 @@
+@@ -2642,6 +2647,302 @@
      print_counters("registers");
    endtask
  
@@ -352,7 +352,7 @@ diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
    // Run
  
    function automatic int text_hash(string text);
-@@ -2699,6 +3000,7 @@
+@@ -2703,6 +3004,7 @@
        "apb_reset": test_apb_reset();
        "both_reset": test_both_reset();
        "registers": test_registers();
