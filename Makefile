@@ -314,10 +314,10 @@ $(LANES2_STAMPS)/floorplan.sum: $(LANES2_RESULTS)/1_synth.odb FORCE
 	$(call lanes2_stamp,Floorplan,$< $(LANES2_RESULTS)/1_synth.sdc flow/floorplan.tcl flow/lanes2_macros.tcl flow/lanes2_regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(LANES2_STAMPS)/place.sum: $(LANES2_RESULTS)/2_floorplan.odb FORCE
-	$(call lanes2_stamp,Placement,$< $(LANES2_RESULTS)/2_floorplan.sdc flow/lanes2_pins.tcl flow/lanes2_place.tcl flow/place.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+	$(call lanes2_stamp,Placement,$< $(LANES2_RESULTS)/2_floorplan.sdc flow/lanes2_pins.tcl flow/lanes2_ports.tcl flow/lanes2_place.tcl flow/place.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(LANES2_STAMPS)/cts.sum: $(LANES2_RESULTS)/3_place.odb FORCE
-	$(call lanes2_stamp,Clock tree,$< $(LANES2_RESULTS)/3_place.sdc flow/cts_before.tcl flow/cts_after.tcl flow/lanes2_cts_after.tcl flow/rc.tcl constraints/flow.sdc constraints/func.sdc)
+	$(call lanes2_stamp,Clock tree,$< $(LANES2_RESULTS)/3_place.sdc flow/cts_before.tcl flow/lanes2_cts_before.tcl flow/cts_after.tcl flow/lanes2_cts_after.tcl flow/rc.tcl constraints/flow.sdc constraints/func.sdc)
 
 $(LANES2_STAMPS)/groute.sum: $(LANES2_RESULTS)/4_cts.odb FORCE
 	$(call lanes2_stamp,Routing,$< $(LANES2_RESULTS)/4_cts.sdc flow/rc.tcl)

@@ -19,7 +19,10 @@ export POST_MACRO_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_regions.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/lanes2_pins.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_place.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(WSG_ROOT)/flow/lanes2_cts_before.tcl
 export POST_CTS_TCL = $(WSG_ROOT)/flow/lanes2_cts_after.tcl

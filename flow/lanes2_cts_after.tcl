@@ -74,3 +74,8 @@ if {$changed} {
     report_worst_slack -min
     report_tns
 }
+
+# Registers free again
+foreach inst $::held_registers {
+    $inst setPlacementStatus PLACED
+}

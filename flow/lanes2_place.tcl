@@ -2,6 +2,11 @@
 
 source [file join $::env(WSG_ROOT) flow place.tcl]
 
+# Port buffers open to repair again
+foreach name $::port_buffers {
+    unset_dont_touch [get_cells $name]
+}
+
 # Port buffers
 # Timing-driven placement took the buffer off some inputs whose registers sit
 # right under their pins, APB and presetn over stripe 0's channel among them.

@@ -104,7 +104,10 @@ lappend patterns \
 # gate, bank and table is a load of a unit or of none, and a cell of logic
 # whose fan-out cone reaches the loads of one unit only joins that unit. The
 # drain takes its registers alone, because the logic ahead of them is the OR
-# tree that joins the lanes.
+# tree that joins the lanes. A bank counts as its stripe, not its lane, so
+# the inverters between the channel's write registers and the bank's pins
+# stay in the channel. As lane logic they sat in the band, and each of their
+# nets crossed the bank row's pin edge twice.
 set pending {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -114,7 +117,9 @@ foreach inst [$block getInsts] {
     set name [plain_name $inst]
     set unit ""
     set place [stripe_of $name]
-    if {$place ne ""} {
+    if {[$master isBlock] && [regexp {^u_lane_([0-9]+)\..*u_bank_([0-9]+)\.} $name -> lane bank]} {
+        set unit stripe_[expr {2 * $lane + $bank / 4}]
+    } elseif {$place ne ""} {
         set unit stripe_[lindex $place 0]
         dict set bank_side [$inst getId] [lindex $place 1]
     } else {
@@ -128,7 +133,7 @@ foreach inst [$block getInsts] {
     if {$unit ne "" && ![$master isBlock]} {
         lappend members($unit) $inst
     }
-    if {$unit eq "" || $unit eq "drain"} {
+    if {$unit eq ""} {
         set unit other
     }
     lappend pending $inst $unit
@@ -166,10 +171,62 @@ while {[llength $pending]} {
 
 foreach inst [$block getInsts] {
     set id [$inst getId]
-    if {[info exists labels($id)] && [llength $labels($id)] == 1 && $labels($id) ne "other"} {
+    if {[info exists labels($id)] && [llength $labels($id)] == 1 && $labels($id) ni {other drain}} {
         lappend members($labels($id)) $inst
     }
 }
+
+# Drain logic by its sources
+# The logic that feeds only the drain's registers selects and joins the
+# banks' read data. Left free, it went to the empty corners of the east
+# column beside the bank rows, and its nets from stripes 2 and 3 crossed the
+# east banks on M6. A cell of it whose sources lie in one lane only joins
+# that lane, so a lane's data leaves it already selected, through the band,
+# and a cell that merges both lanes joins the drain's registers.
+proc source_lanes {inst} {
+    set id [$inst getId]
+    if {[info exists ::lanes_of($id)]} {
+        return $::lanes_of($id)
+    }
+    set ::lanes_of($id) {}
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK clk}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            continue
+        }
+        set source [$driver getInst]
+        if {[is_boundary [$source getMaster]]} {
+            if {[regexp {^u_lane_([0-9]+)\.} [plain_name $source] -> lane]} {
+                lappend found $lane
+            }
+        } else {
+            lappend found {*}[source_lanes $source]
+        }
+    }
+    set ::lanes_of($id) [lsort -unique $found]
+    return $::lanes_of($id)
+}
+
+set drain_logic 0
+foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {![info exists labels($id)] || $labels($id) ne "drain"} {
+        continue
+    }
+    set lanes_in [source_lanes $inst]
+    if {[llength $lanes_in] == 1} {
+        lappend members(lane_$lanes_in) $inst
+        incr drain_logic
+    } elseif {[llength $lanes_in] > 1} {
+        lappend members(drain) $inst
+        incr drain_logic
+    }
+}
+puts "regions: $drain_logic cells of drain logic with the lanes that feed them"
 
 # Region boxes
 # Lane j takes the band under stripes 2j and 2j+1, 1 um inside their outer
