@@ -433,20 +433,31 @@ lanes2-own-checks: $(LANES2_VIEW_FILES) $(LANES2_RESULTS)/6_final.def $(LANES2_R
 	scripts/own_checks.sh $(LANES2_RESULTS) build/checks-lanes2/final $(LANES2_VIEWS_DIR) wsg_slice_lanes2
 
 # Sign-off: the command's whole run on the 1.0 layout, the ECO's and the
-# two-lane slice's, then the project's own scripts on all three; all must
-# pass. The views are built first, since sign-off holds the committed ones to
-# the ECO's. RECORD=1 also writes the runs' figures to runs/signoff.csv.
-# These rules come last, since they name every level's files.
+# two-lane slice's, side by side with SIGNOFF_THREADS each, then the
+# project's own scripts on all three; all must pass. The views are built
+# first, since sign-off holds the committed ones to the ECO's. RECORD=1 also
+# writes the runs' figures to runs/signoff.csv. These rules come last, since
+# they name every level's files.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
 SIGNOFF_INPUTS = $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEW_FILES) \
     $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
     $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR)) $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/wsg_slice.v \
     $(LANES2_RESULTS)/6_final.gds $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v \
     $(LANES2_VIEW_FILES) $(LANES2_BUILD)/design.json
-run_signoff = status=0; \
-	signoff run signoff/wsg_slice.toml -j $(THREADS) $(1) || status=1; \
-	signoff run signoff/wsg_slice_eco.toml -j $(THREADS) $(1) || status=1; \
-	signoff run signoff/wsg_slice_lanes2.toml -j $(THREADS) $(1) || status=1; \
+# The runs go side by side unless they record, since each run with --record
+# rewrites runs/signoff.csv.
+SIGNOFF_THREADS ?= 5
+run_signoff = status=0; mkdir -p build/signoff-logs; pids=; \
+	for name in wsg_slice wsg_slice_eco wsg_slice_lanes2; do \
+	  log=build/signoff-logs/$$name-$(2).log; \
+	  if [ -n "$(RECORD)" ]; then \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(1) > $$log 2>&1 || status=1; \
+	  else \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(1) > $$log 2>&1 & pids="$$pids $$!"; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in wsg_slice wsg_slice_eco wsg_slice_lanes2; do cat build/signoff-logs/$$name-$(2).log; done; \
 	scripts/own_checks.sh $(RESULTS) build/checks/$(2) $(VIEWS_DIR) || status=1; \
 	scripts/own_checks.sh $(ECO_RESULTS) build/checks/$(2)-eco $(ECO_VIEWS_DIR) || status=1; \
 	scripts/own_checks.sh $(LANES2_RESULTS) build/checks/$(2)-lanes2 $(LANES2_VIEWS_DIR) wsg_slice_lanes2 || status=1; \
