@@ -61,3 +61,11 @@ name = "drain_no_read"
 patch = "tests/cases/drain_no_read.patch"
 command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
 says = "drain beat at the port with no drain read at the bank pins"
+
+# Read-after-write check at the bank pins, against a hazard unit that never
+# holds a visibility behind its predecessor
+[[fault]]
+name = "hazard_no_hold"
+patch = "tests/cases/hazard_no_hold.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=hazard"
+says = "before the write owed to its read"

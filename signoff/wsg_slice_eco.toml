@@ -59,3 +59,11 @@ built = "build/flow/base/views-eco/wsg_slice_*.lib"
 name = "pslverr_1_0_rtl"
 build = "cp rtl/wsg_slice.sv build/eco/src/rtl/wsg_slice.sv"
 fails = "bench"
+
+# Read-after-write check at the bank pins, with the hazard hold taken out of
+# the patched sources
+[[fault]]
+name = "hazard_no_hold"
+build = "patch -s build/eco/src/rtl/wsg_hazard.sv tests/cases/hazard_no_hold.patch"
+command = "build/eco/src/tests/run_bench.sh --quick --errors 1000 --only test=hazard"
+says = "before the write owed to its read"

@@ -60,3 +60,11 @@ name = "drain_no_read"
 patch = "tests/cases/drain_no_read.patch"
 command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
 says = "drain beat at the port with no drain read at the bank pins"
+
+# Read-after-write check at the bank pins. The hazard hold is always 0 at two
+# lanes, so the fault is in the read schedule instead and reads each cell twice.
+[[fault]]
+name = "issue_row_twice"
+patch = "tests/cases/issue_row_twice.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=hazard"
+says = "before the write owed to its read"
