@@ -27,7 +27,7 @@ diff --git a/design_lanes2.json b/design_lanes2.json
 diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
 --- a/tb/wsg_slice_tb.sv
 +++ b/tb/wsg_slice_tb.sv
-@@ -1902,13 +1902,18 @@
+@@ -1962,13 +1962,18 @@
      cut_fall_time = $realtime;
    end
  
@@ -49,7 +49,7 @@ diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
      end
    end
  
-@@ -2642,6 +2647,302 @@
+@@ -2702,6 +2707,302 @@
      print_counters("registers");
    endtask
  
@@ -352,7 +352,7 @@ diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
    // Run
  
    function automatic int text_hash(string text);
-@@ -2703,6 +3004,7 @@
+@@ -2768,6 +3069,7 @@
        "apb_reset": test_apb_reset();
        "both_reset": test_both_reset();
        "registers": test_registers();
@@ -363,7 +363,7 @@ diff --git a/tb/wsg_slice_tb.sv b/tb/wsg_slice_tb.sv
 diff --git a/tests/run_bench.sh b/tests/run_bench.sh
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -55,6 +55,7 @@
+@@ -58,6 +58,7 @@
    "+test=apb_reset"
    "+test=both_reset"
    "+test=registers"

@@ -430,9 +430,22 @@ module wsg_lane #(
 
   assign beat_out = beat_in | slot_beat;
 
+  // The reset copy and the registers behind it start unknown, so the one-cycle
+  // checks wait until the lane's reset has been seen low and then high. The
+  // flags live in an assertion's pass action, which synthesis does not read.
+  bit reset_seen = 1'b0;
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    assert (1'b1) begin
+      reset_done = reset_done || (reset_seen && rst_n);
+      reset_seen = reset_seen || !rst_n;
+    end
+  end
+
   // a bank is never read and written in one cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_done) begin
       assert ((bank_read & write_valid_q) == '0);
       assert (!((|drain_access) && (fire || (|write_valid_q))));
     end

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 usage() {
   cat <<'TEXT'
 usage: tests/run_bench.sh [--lanes N] [--sim] [--model] [--quick] [--errors N] [--only TEST]
-                         [--plusargs ARGS] [--jobs N]
+                         [--plusargs ARGS] [--jobs N] [--start-seed N]
   --lanes N    lanes of the slice under test: 4 (wsg_slice, the default) or 2 (wsg_slice_lanes2)
   --sim        run in the four-state simulator named in tools/ instead of Verilator
   --model      cross-check the reference model against its Python twin first
@@ -15,6 +15,7 @@ usage: tests/run_bench.sh [--lanes N] [--sim] [--model] [--quick] [--errors N] [
   --only TEST  run only the runs whose plusargs contain TEST
   --plusargs ARGS  add ARGS to the plusargs of every run (for example "+seed=7 +signature")
   --jobs N     runs side by side (default 3)
+  --start-seed N  draw the random start state of the reset runs from seed N
 BENCH_BUILD names the build folder (default build/tb).
 TEXT
 }
@@ -27,6 +28,7 @@ quick=0
 error_limit=""
 only=""
 jobs=3
+start_seed=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes="$2"; shift ;;
@@ -37,6 +39,7 @@ while [ $# -gt 0 ]; do
     --errors) error_limit="+verilator+error+limit+$2"; shift ;;
     --only) only="$2"; shift ;;
     --jobs) jobs="$2"; shift ;;
+    --start-seed) start_seed="$2"; shift ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -99,7 +102,7 @@ if [ "$simulator" = verilator ]; then
   sources=$({ printf '%s\n' "${defines[@]}" "${files[@]}"; cat "${files[@]}"; } | sha256sum)
   if [ ! -x "$binary" ] || [ "$sources" != "$(cat "$objects/sources.sum" 2>/dev/null)" ]; then
     echo "building the $lanes-lane testbench in Verilator"
-    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "${optimize[@]}" \
+    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique "${optimize[@]}" \
       "${defines[@]}" --top-module wsg_slice_tb --Mdir "$objects" "${files[@]}" -o bench \
       > "$build/verilator$suffix.log" 2>&1 || {
       tail -20 "$build/verilator$suffix.log"
@@ -111,17 +114,33 @@ else
   printf '%s\n' "${defines[@]}" "${files[@]}" > "$build/files$suffix.f"
 fi
 
+# The reset runs start every register and memory word in Verilator from random
+# values, each run from its own seed. The four-state simulator starts them from
+# unknowns instead.
+start_seed_of() {
+  case "$1" in
+    "+test=core_reset") echo "${start_seed:-4111}" ;;
+    "+test=apb_reset") echo "${start_seed:-4127}" ;;
+    "+test=both_reset") echo "${start_seed:-4133}" ;;
+  esac
+}
+
 # One run: its log, its verdict and its time
 run_one() {
   local plusargs="$1${extra:+ $extra}"
-  local name log start status exit_status
+  local seed name log start status exit_status random_start
+  seed=$(start_seed_of "$1")
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$logs/$name.log"
   start=$(date +%s.%N)
   exit_status=0
+  random_start=""
+  if [ -n "$seed" ] && [ "$simulator" = verilator ]; then
+    random_start="+verilator+rand+reset+2 +verilator+seed+$seed +start_seed=$seed"
+  fi
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    "$binary" $plusargs $error_limit "+period_ns=$period_ns" > "$log" 2>&1 || exit_status=$?
+    "$binary" $random_start $plusargs $error_limit "+period_ns=$period_ns" > "$log" 2>&1 || exit_status=$?
   else
     make -s -f tools/bench.mk bench-sim BENCH_FILELIST="$build/files$suffix.f" BENCH_CACHE="$build/cache$suffix" \
       BENCH_PLUSARGS="$plusargs +period_ns=$period_ns" BENCH_LOG="$log" >> "$log" 2>&1 || exit_status=$?
@@ -147,8 +166,8 @@ run_one() {
       | head -n 12 | cut -c 1-300
   fi
 }
-export -f run_one
-export simulator binary build logs suffix extra period_ns error_limit
+export -f run_one start_seed_of
+export simulator binary build logs suffix extra period_ns error_limit start_seed
 
 selected=()
 for run in "${runs[@]}"; do
