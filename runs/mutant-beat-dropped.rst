@@ -91,6 +91,19 @@ The script exits 0 only on a proof and 1 on a counterexample or any error.
 No bench test was added. No port can see this mutant within the interface's
 reset rules, so no test can kill it.
 
+Mutant draw after the proof
+===========================
+
+``signoff run signoff/wsg_slice_lanes2.toml --only mutants`` (296 s) gives
+the same draw as at freeze, 28 of 30 (93.3%) and 17 of 20 (85%), with 3 and
+1 mutants proved equivalent by sign-off itself. The survivors are the four
+argued in ``runs/review-draws.rst`` and this one, which sign-off still
+counts as a survivor because the bench cannot kill it.
+
+::
+
+  note: survivor 31 (all): rtl/wsg_kernel.sv:314: rst_n_kernel_q stuck at 1 in 'beat_dropped_q <= 1'b0;', in the logic of u_kernel.beat_dropped_q
+
 Not checked
 ===========
 
