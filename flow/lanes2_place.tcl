@@ -43,3 +43,53 @@ foreach bterm [$block getBTerms] {
     lappend restored [$bterm getName]
 }
 puts "place: port buffers put back on [llength $restored] inputs: $restored"
+
+# Input buffers at their pins
+# A Liberty model of the block times each input from a ramp at its pin and
+# gives the pin the whole wire, which holds only if the first cell sits at
+# the pin. Global placement left some input buffers up to 100 um from their
+# pins, and repair then put more buffers on those wires, so the SS model
+# read up to 11 ps slower than flat timing. Each input's buffer therefore
+# goes to the first free place in from its pin, east of the kernel table for
+# the pins in front of it, and the net from the pin to the buffer is kept
+# from repair.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] placed x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x + [$master getWidth] > $x0 && $x < $x1 && $y + [$master getHeight] > $y0 && $y < $y1} {
+            if {$x - [$core xMin] < [$core xMax] - $x} {
+                set x $x1
+            } else {
+                set x [expr {$x0 - [$master getWidth]}]
+            }
+        }
+    }
+    $buffer setLocation $x $y
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [$net getName]]
+    incr moved
+}
+puts "place: $moved input buffers at their pins"
