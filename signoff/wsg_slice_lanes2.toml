@@ -68,3 +68,12 @@ name = "issue_row_twice"
 patch = "tests/cases/issue_row_twice.patch"
 command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=hazard"
 says = "before the write owed to its read"
+
+# Hand-off views of the two-lane slice, built again by make lanes2-views
+[[rebuilt]]
+committed = "views/wsg_slice_lanes2.lef"
+built = "build/flow/lanes2/views/wsg_slice_lanes2.lef"
+
+[[rebuilt]]
+committed = "views/wsg_slice_lanes2_*.lib"
+built = "build/flow/lanes2/views/wsg_slice_lanes2_*.lib"
