@@ -68,8 +68,8 @@ The generation itself is sound, and each suspect in it was checked:
 
 The NLDM pin has no way to carry the shielding of a resistive boundary
 net, and no setting of the view generation that we found brings these
-inputs within the limit. ``flow/views.tcl`` is left as it is, and the four-lane models
-stay byte for byte as committed.
+inputs within the limit. ``flow/views.tcl`` is left as it is, and the
+four-lane models stay byte for byte as committed.
 
 Fix shown on a copy
 ===================
@@ -146,3 +146,34 @@ at ``s_axis_tdata[18]``, because the hold buffers on those nets moved
 with the others. Eight inputs (``s_axis_tdata[64]`` and ``[71]`` to
 ``[77]``) found no fill within 15 um of their pins and were left where
 they were. None of them differs by more than 1 ps.
+
+Fix in the flow
+===============
+
+Commit 90bdeae makes the layout keep the first cells at the pins.
+``flow/lanes2_place.tcl`` moves each input's buffer, after global placement,
+to the first place in from its pin, east of the kernel table for the pins
+in front of it, and sets the net from pin to buffer dont_touch, so the
+repair buffers go behind the port buffer (139 inputs). On the layout that
+``make lanes2-final`` built from it, ``make lanes2-own-checks`` ran the view
+check whole::
+
+   PASS liberty_ss             453 ports timed and 66 without a path on either side, worst setup difference -2.173 ps (scan_out[5]), worst hold difference -2.225 ps (s_axis_tdata[65]), 733 differences over 1 ps within the limit
+   PASS liberty_ff             453 ports timed and 66 without a path on either side, worst setup difference -2.221 ps (scan_out[12]), worst hold difference -1.900 ps (s_axis_tdata[65]), 732 differences over 1 ps within the limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - frozen layout (66ca5ba)
+     - rebuilt layout (90bdeae)
+   * - two-lane SS, worst ``clk`` port
+     - -11.28 ps (``s_axis_tdata[28]``), FAIL
+     - -2.23 ps (``s_axis_tdata[65]``), PASS
+   * - two-lane FF, worst ``clk`` port
+     - -6.91 ps (``s_axis_tdata[28]``), PASS
+     - -2.22 ps (``scan_out[12]``), PASS
+
+The SDC and LEF items passed as well, and the sign-off run on that layout
+gave hold +11.4 ps at FF. The four-lane models are unchanged, so the view
+check holds both macros at the same 7.09 ps.
