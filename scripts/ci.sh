@@ -64,6 +64,7 @@ two_lanes() {
     --out build/ci/signoff-lanes2-function --only lock,design,bench,coverage,mutants
   step lanes2_beats env BENCH_BUILD=build/ci/compare_lanes tests/compare_lanes.sh --quick
   step lanes2_reset_xcheck env XCHECK_TOP=wsg_slice_lanes2 XCHECK_DIR=build/checks/xcheck-lanes2 tests/xcheck/run.sh
+  step lanes2_beat_dropped_proof env FORMAL_BUILD=build/ci/formal tests/formal/beat_dropped.sh no_reset
 
   # Flow at full size through detailed routing
   step lanes2_flow make lanes2-place lanes2-route THREADS="$threads"
