@@ -62,9 +62,9 @@
       "+test=hazard",
       "+test=drain",
       "+test=drop",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_reset",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+4111 +start_seed=4111",
+      "+test=apb_reset +verilator+rand+reset+2 +verilator+seed+4127 +start_seed=4127",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+4133 +start_seed=4133",
       "+test=registers"
     ]
   },

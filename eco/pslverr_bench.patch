@@ -2,9 +2,9 @@ diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -65,7 +65,8 @@
-       "+test=core_reset",
-       "+test=apb_reset",
-       "+test=both_reset",
+       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+4111 +start_seed=4111",
+       "+test=apb_reset +verilator+rand+reset+2 +verilator+seed+4127 +start_seed=4127",
+       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+4133 +start_seed=4133",
 -      "+test=registers"
 +      "+test=registers",
 +      "+test=pslverr_reset"
@@ -15,9 +15,9 @@ diff --git a/design_lanes2.json b/design_lanes2.json
 --- a/design_lanes2.json
 +++ b/design_lanes2.json
 @@ -69,7 +69,8 @@
-       "+test=core_reset",
-       "+test=apb_reset",
-       "+test=both_reset",
+       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+4111 +start_seed=4111",
+       "+test=apb_reset +verilator+rand+reset+2 +verilator+seed+4127 +start_seed=4127",
+       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+4133 +start_seed=4133",
 -      "+test=registers"
 +      "+test=registers",
 +      "+test=pslverr_reset"
