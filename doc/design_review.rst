@@ -10,8 +10,8 @@ come from the first check of the plan and R14 to R18 from a second one. R19
 and R20 were found while the specification was written, and R21 to R24 by the
 first layout and sign-off runs and by the testbench. R25 to R32 come from a
 reading of the signed-off work before release, and R33 to R36 from a
-reading of release 1.0. Rows D1 to D3, in their own table below, come
-from the check of the two-lane derivative. Bench runs are named by
+reading of release 1.0. Rows D1 to D5, in their own table below, come
+from the check of the two-lane derivative and its closure. Bench runs are named by
 their ``+test`` argument (specification, section Verification and sign-off).
 
 .. list-table::
@@ -183,7 +183,10 @@ their ``+test`` argument (specification, section Verification and sign-off).
      - ``test=core_reset``, ``test=apb_reset`` and ``test=both_reset``, each
        reset at minimum length at random phases and at every phase of a core
        request, and ``rst_n`` 1 to 400 ps before an edge with a table write in
-       flight, and sign-off timing of the reset paths
+       flight, and sign-off timing of the reset paths. Each of the three
+       runs now starts from a random state of every register and SRAM word
+       (printed seed), alone and together at minimum length, at both lane
+       counts and in sign-off's bench (``runs/reset-random-start.rst``)
    * - R17
      - A visibility waits in the head during a drain, with the head's clock
        gates closed by the stall, when ``rst_n`` falls. The stall copies
@@ -319,7 +322,10 @@ their ``+test`` argument (specification, section Verification and sign-off).
        output within the specification's reset length and functional mode;
        the arguments are in the README.
      - ``test=core_reset``, ``test=both_reset``, ``test=hazard``; sign-off
-       mutants, default draw and seeds 2 and 3
+       mutants, default draw and seeds 2 and 3. At two lanes the kernel's
+       dropped-beat register without its reset is proved invisible at every
+       port from reset (``tests/formal/beat_dropped.sh``,
+       ``runs/mutant-beat-dropped.rst``)
    * - R30
      - The SRAM clock pins were planned 15 to 25 ps ahead of their drivers
        but arrive from 16 ps behind (the table) to 30 ps ahead at SS.
@@ -389,7 +395,8 @@ Two-lane derivative
 The plan's section on the two-lane derivative was checked the same way
 against the requirements and the released four-lane specification before
 any derivative work, looking for faults in ordinary operation, at limits and
-mode changes, and against the budgets. Rows D1 to D3 are its findings.
+mode changes, and against the budgets. Rows D1 to D3 are its findings, and
+D4 and D5 come from the closure of its frozen layout.
 
 .. list-table::
    :header-rows: 1
@@ -425,9 +432,10 @@ mode changes, and against the budgets. Rows D1 to D3 are its findings.
      - 3.9 mW a bank in the plan and the four-lane strap sizing kept; 0.8 mW
        added to every SRAM, so that the table, about 0.2 mW by its Liberty,
        takes at least 1 mW.
-     - sign-off's ir check at SS (1.07% on VDD, 1.29% on VSS), and the
-       instance report of the sustained run: the table 0.39 mW and a bank
-       3.95 mW by the Liberty (``runs/lanes2-freeze.rst``)
+     - sign-off's ir check at SS (1.07% on VDD, 1.29% on VSS on the frozen
+       layout; 1.23% and 1.58% on release 1.2's), and the instance report of
+       the sustained run: the table 0.39 mW and a bank 3.95 mW by the
+       Liberty (``runs/lanes2-freeze.rst``, ``runs/signoff-record-1.2.rst``)
    * - D3
      - The released RTL stops elaboration for any lane count but 4 and wires
        lane j to slot j, and the PSLVERR fix of release 1.1 exists only as a
@@ -442,6 +450,33 @@ mode changes, and against the budgets. Rows D1 to D3 are its findings.
        to today's four-lane synthesis, and EQUIVALENT to today's RTL), the
        1.0 DEF hash and both four-lane configurations passing with their
        record unchanged (run ``signoff-both-macros``, ``runs/signoff-both-macros.rst``)
+   * - D4
+     - The placement regions cover the band and reach the pin edges, and
+       the flow buffers the ports after they exist, so the APB, reset and
+       drain buffers were pushed out to the east column's corners. Logic
+       between a stripe's channel registers and its banks counted as lane
+       logic, and the drain's selection logic was in no region. The frozen
+       layout's global route overflowed by 1,451 tracks, 1,263 on M6 over
+       the banks.
+     - moderate
+     - The ports are buffered before global placement and each buffer joins
+       the region at its pin. A bank counts as its stripe, drain logic fed
+       by one lane joins that lane and logic that merges both lanes the
+       drain. Registers stay in place through the clock tree stage.
+     - global route overflow 31 (M6 22), the floorplan script's 83 items,
+       sign-off slack at every corner (``runs/lanes2-congestion.rst``,
+       ``runs/lanes2-register-hold.rst``)
+   * - D5
+     - A Liberty model times an input from a ramp at its pin and gives the
+       pin the whole wire. With the input buffers left where placement and
+       repair put them, up to 111 um from the pins, the two-lane SS model
+       read 11.3 ps slower than flat timing, against 7.09 ps.
+     - moderate
+     - Each input's buffer is placed at its pin after global placement,
+       east of the kernel table for the pins in front of it, and the pin
+       net is kept from repair.
+     - the view check on both macros' models (two-lane SS and FF within
+       2.2 ps), ``runs/views-lanes2-ss.rst``
 
 The check also worked through cases that hold: the hazard hold is always 0
 at two lanes, the phase rule holds at the switch between a lane's two

@@ -395,3 +395,81 @@ apart from the outline and pin places, which are those of the frozen
 floorplan. Measured figures (cell count and area, clock latency and skew,
 port timing, power, static drop and chain lengths) stand in the README, each
 with the run that made it.
+
+Two-lane slice
+==============
+
+``wsg_slice_lanes2`` is the second macro, for chips that need half the
+gridding rate in less area. It has the same port names, widths and order,
+the same clocks, modes, resets and scan ports, the same port budgets and
+drain format, and release 1.1's PSLVERR behaviour, so everything above holds
+for it except what this section gives. Its behaviour at the ports is in
+*wsg_slice interface*, section Two-lane slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``wsg_slice`` (release 1.1)
+     - ``wsg_slice_lanes2`` (release 1.2)
+   * - cycles a visibility, outside stalls
+     - 32
+     - 64
+   * - ID register
+     - 0x57534704
+     - 0x57534702
+   * - die
+     - 224.26 x 150.12 um
+     - 211.734 x 141.750 um (30,013 um²)
+   * - views under ``views/``
+     - ``wsg_slice.lef``, ``wsg_slice_ss.lib``, ``wsg_slice_ff.lib``
+     - ``wsg_slice_lanes2.lef``, ``wsg_slice_lanes2_ss.lib``,
+       ``wsg_slice_lanes2_ff.lib``
+   * - make target for all views
+     - ``make eco-views``
+     - ``make lanes2-views`` (into ``build/flow/lanes2/views/``)
+
+Software tells the two apart by the ID register's low byte, the lane count.
+A visibility takes twice as many cycles, so CYC_ACTIVE grows by 64 for each
+gridded visibility and the sorter sees TREADY high half as often under
+sustained load. STALL_HAZARD stays 0, since a slot's reads are 33 cycles
+apart.
+
+The pins sit in other places, because the two-lane slice has no west column
+of banks and its kernel table stands at the west edge of the central band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - place
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[127:0]``
+     - west
+     - 31 pins on M4 at y = 43 to 56 um, below the kernel table, and 99 on
+       M6 at y = 56 to 98 um, over the table
+   * - ``m_drain_valid``, ``m_drain_last``, ``m_drain_layer[8:0]``, ``m_drain_data[255:0]``
+     - east, M4
+     - y = 44 to 98 um, between the bank rows
+   * - ``clk``, ``rst_n``
+     - north, M5
+     - x = 119 um, over the mouth of stripe 2's channel
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - north, M5
+     - x = 18 to 32 um, over stripe 0's channel
+   * - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north, M5
+     - x = 196 to 211 um, over the east column
+   * - ``VDD``, ``VSS``
+     - M9
+     - straps across the block
+
+The stream pins over the table are on M6, since the table blocks M1 to M4,
+so the sorter's west pins meet them on M6 there. Each input's first buffer
+sits at its pin, east of the table for those 99 pins, which keeps the
+Liberty models within 2.2 ps of the block's own timing at both corners.
+The hand-off SDC files carry the two-lane slice's own clock arrivals in
+their headers, for example 227.75 ps (late) and 193.03 ps (early) at SS at
+the ``clk`` reference register. The chip's tree balances to those arrivals
+as for the four-lane slice. Its measured power, drop, latency and port
+slack are in the README.

@@ -2,12 +2,133 @@
 wsg_slice releases
 ==================
 
-Each release below is of the four-lane macro ``wsg_slice``. The two-lane
-macro ``wsg_slice_lanes2`` has reached its RTL freeze and a first full pass
-at its frozen outline, and has no release yet; the README gives its status.
-Its work left both releases as they were: make rebuilds the 1.0 DEF and the
-1.1 layout unchanged, and today's four-lane synthesis is release 1.0's
-netlist byte for byte.
+Releases 1.0 and 1.1 are of the four-lane macro ``wsg_slice``, and release
+1.2 adds the two-lane macro ``wsg_slice_lanes2``. Release 1.1 still ships for
+the four-lane slice: make rebuilds the 1.0 DEF and the 1.1 layout unchanged,
+and today's four-lane synthesis is release 1.0's netlist byte for byte.
+
+Release 1.2
+===========
+
+Release 1.2 ships ``wsg_slice_lanes2``, the two-lane slice, beside release
+1.1 of the four-lane slice. It records the figures of run
+``signoff-record-1.2`` in ``runs/signoff.csv``: the whole sign-off run of the
+two-lane configuration with ``--record``, and the bench and power figures of
+both four-lane configurations (``--only bench,power``), whose bench changed
+(record ``runs/signoff-record-1.2.rst``). ``make release`` from a clean
+checkout of the release commit builds all three layouts and their views and
+runs the three sign-off configurations under the release bars and the own
+scripts and view checks on all three layouts (run ``signoff-release-1.2``).
+
+What ships
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - two-lane top and the shared units at ``LANES`` = 2
+     - ``rtl/wsg_slice_lanes2.sv``, ``rtl/``
+   * - LEF and Liberty at SS and FF, generated
+     - ``views/wsg_slice_lanes2.lef``, ``views/wsg_slice_lanes2_ss.lib``,
+       ``views/wsg_slice_lanes2_ff.lib``
+   * - GDS, netlist, SPEF and plain SDC for each mode and corner
+     - built by ``make lanes2-views`` into ``build/flow/lanes2/views``
+   * - layout flow
+     - ``flow/lanes2.mk`` and the ``flow/lanes2_*.tcl`` scripts over the
+       four-lane flow
+   * - sign-off configuration
+     - ``signoff/wsg_slice_lanes2.toml`` with the locked limits of the
+       two-lane slice, the frozen outline among them as a goal
+
+The ports, clocks, modes, registers and budgets are the four-lane slice's,
+with release 1.1's PSLVERR behaviour. A visibility takes 64 cycles, the ID
+register reads 0x57534702, and the pins stand in other places (*wsg_slice
+interface*, section Two-lane slice; integration notes, section Two-lane
+slice).
+
+Two-lane figures
+----------------
+
+From run ``signoff-record-1.2`` and the own scripts' run ``own-lanes2-1.2``
+on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+   * - die, core, utilization
+     - 211.73 x 141.75 um (30,013 um², goal at most 30,050), 209.57 x 139.59
+       um, 62.0%
+   * - cells
+     - 34,647 synthesized, 42,200 routed (6,078 um²), 9.7% SLVT
+   * - setup, func, SS / TT / FF
+     - +16.4 / +152.3 / +197.9 ps
+   * - hold, func, FF / TT / SS
+     - +11.4 / +21.0 / +28.8 ps
+   * - setup, shift, SS
+     - +430.3 ps
+   * - skew, SS and FF
+     - 39.0 ps and 34.4 ps
+   * - global route overflow, detailed router violations
+     - 31, 0
+   * - static drop at SS, VDD and VSS
+     - 1.23% and 1.58%
+   * - power on the sustained run, SS
+     - 101.9 mW
+   * - sustained throughput
+     - 64.00 cycles a visibility outside stalls, 74.53 overall
+   * - coverage, mutants
+     - 99.7% of lines, 99.7% of branches; 93.3% and 85%
+   * - planted faults caught
+     - 8 of 8
+   * - Liberty against flat timing, SS and FF
+     - within 2.2 ps (limit 7.09 ps)
+   * - floorplan check
+     - 83 of 83 items
+   * - DRC, LVS
+     - 0 judged markers in the default draw, LVS clean
+
+What changed for the four-lane slice
+------------------------------------
+
+Only the bench and the record. The bench starts ``pclk`` at each run's own
+phase offset, starts the reset runs from a random state of every register
+and SRAM word (seeds 4111, 4127 and 4133, in sign-off's runs too), and the
+read-after-write check at the bank pins has a planted fault in both
+four-lane configurations. The hazard and drain stall counts of the
+sustained and stress runs moved (``runs/bench-pclk-phase.rst``: hazard
+stalls 70 to 78, drain stalls 20,151 to 20,143), and the power from 109.7 to
+110.2 mW, so these were recorded again. The RTL that synthesis reads, the
+constraints, the flow and the layouts are unchanged, and the 1.1 views
+in ``views/`` are the same files.
+
+Closure of the two-lane slice
+-----------------------------
+
+The frozen layout passed the sign-off command but missed three of the
+project's own items, and its global route overflowed by 1,451 tracks.
+Closure at the same outline and RTL fixed each at its cause:
+
+- Port buffers join the region at their pin, a bank counts as its stripe,
+  and the drain's selection logic joins its lane or the drain: overflow 31
+  (``runs/lanes2-congestion.rst``).
+- Registers stay in place through the clock tree stage: floorplan check 83
+  of 83 (``runs/lanes2-register-hold.rst``).
+- Input buffers at their pins, the pin nets kept from repair: SS model
+  within 2.2 ps of flat timing, from 11.3 ps (``runs/views-lanes2-ss.rst``).
+- The one new mutant survivor is proved equivalent from reset
+  (``runs/mutant-beat-dropped.rst``), and the read-after-write check has a
+  ``[[fault]]`` entry in every configuration.
+
+Open points
+-----------
+
+The README's open points apply. For the two-lane slice: four argued mutant
+survivors, setup +16.4 ps against +29.2 ps on the frozen layout, and DRC
+judged on sampled windows only.
 
 Release 1.1
 ===========

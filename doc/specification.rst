@@ -1289,7 +1289,7 @@ t+4 of the read-modify-write.
 The stall register feeds one copy per lane, one for the evaluator and one
 for the skid buffer's pop, four copies in all. A lane copy drives the read
 enables of both its stripes. The placed timing did not ask for a copy per
-stripe (see First layout below).
+stripe (see Released layout below).
 
 The drain gives one read and one clear command per slot, and lane j takes
 those of slots 2j and 2j+1. A retiring layer is read from its slot's four
@@ -1362,6 +1362,18 @@ against 29% for the east half, which holds lane 1 alone, and the densest
 in its area, with one region per stripe channel for that stripe's registers
 and one per lane tail.
 
+The regions cover the band and reach the pin edges, and a region is closed
+to every cell outside it, so three kinds of cell are assigned with care.
+Port buffers are made before global placement and join the region at their
+pin. A bank counts as its stripe, so the inverters between the channel's
+write registers and the bank stay in the channel. The logic that feeds only
+the drain's registers joins the lane that feeds it, or the drain where it
+merges both lanes. Without these the frozen layout's global route overflowed
+by 1,451 tracks, mostly on M6 over the banks, and with them by 31
+(``runs/lanes2-congestion.rst``). Registers stay where placement put them
+through the clock tree stage, whose legalization otherwise moves some out
+of their areas.
+
 Pins
 ----
 
@@ -1371,6 +1383,10 @@ cannot reach east on M4, which the macro blocks. The stream pins therefore
 span the band's whole height: the 31 below the table are on M4 and the 99 in
 front of it on M6, which crosses the macro to ingress and the evaluator. The
 20 to 40 um of extra wire cost about 1 ps per um against the 320 ps budgets.
+Each input's buffer sits at its pin, east of the table for the pins in
+front of it, and the net from pin to buffer is kept from repair, so that
+the Liberty models, which drive each input pin with a ramp and give it the
+whole wire, stay within 2.2 ps of the block's own timing.
 APB takes the north edge over stripe 0's channel mouth, scan the north edge
 over the east column, and the drain the east edge within the band.
 
@@ -1398,13 +1414,14 @@ The clock-gated table opens half as often, about 0.2 mW with its leakage.
 The sign-off adds 0.8 mW to every SRAM, so that the table takes at least the
 1 mW of the drop targets.
 
-First layout
-------------
+Released layout
+---------------
 
-The layout at the frozen outline (commit 66ca5ba, record
-``runs/lanes2-freeze.rst``) routes with no router violation and passes every
-check of the sign-off command (runs ``signoff-lanes2-first`` and
-``signoff-lanes2-record``). Its figures, all from that layout:
+Release 1.2 is the layout that the scripts of commit 90bdeae build at the
+outline of 66ca5ba. It routes with no router violation after a global route
+with an overflow of 31 tracks, and passes every check of the sign-off
+command (run ``signoff-record-1.2``) and every own script (run
+``own-lanes2-1.2``). Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -1412,21 +1429,25 @@ check of the sign-off command (runs ``signoff-lanes2-first`` and
    * - figure
      - value
    * - die, utilization
-     - 211.73 x 141.75 um (30,013 um²), 62.2%
+     - 211.73 x 141.75 um (30,013 um²), 62.0%
    * - cells
-     - 34,647 synthesized, 43,383 routed (6,142 um²) and 4,283 taps
+     - 34,647 synthesized, 42,200 routed (6,078 um²)
    * - setup at SS, hold at FF (func)
-     - +29.2 ps, +11.2 ps
+     - +16.4 ps, +11.4 ps
    * - skew over all ``clk`` sinks
-     - 40.8 ps at SS, 34.4 ps at FF
+     - 39.0 ps at SS, 34.4 ps at FF
    * - SRAM clock leads
-     - banks 13.9 to 22.1 ps at FF and 23.0 to 27.5 ps at SS; table -3.8 ps
-       at FF and -9.1 ps at SS
+     - banks 10.8 to 20.4 ps at FF and 16.6 to 27.1 ps at SS; table +6.4 ps
+       at FF and +4.8 ps at SS
    * - static drop at SS, 0.8 mW added to each SRAM
-     - 1.07% on VDD, 1.29% on VSS
+     - 1.23% on VDD, 1.58% on VSS
    * - power on the sustained run, SS
-     - 103.5 mW (SRAMs 77.2 mW; table 0.39 mW and a bank 3.95 mW from the
+     - 101.9 mW (SRAMs 77.1 mW; table 0.39 mW and a bank 3.95 mW from the
        Liberty alone)
+
+The first layout at the frozen outline (commit 66ca5ba,
+``runs/lanes2-freeze.rst``) had +29.2 ps of setup, 1.07% and 1.29% of drop
+and 103.5 mW, with a global route overflow of 1,451 tracks.
 
 The stall and broadcast endpoints, timed as for the four-lane slice
 (``scripts/endpoints.tcl``):
@@ -1441,25 +1462,25 @@ The stall and broadcast endpoints, timed as for the four-lane slice
      - arrival at FF (spread)
    * - from the stall register copies
      - 101
-     - +119.5 ps
-     - 435 to 736 ps (302)
-     - 239 to 418 ps (179)
+     - +85.8 ps
+     - 385 to 771 ps (385)
+     - 211 to 427 ps (216)
    * - into the lanes' broadcast registers
      - 200
-     - +128.0 ps
-     - 401 to 696 ps (294)
-     - 214 to 396 ps (182)
+     - +97.5 ps
+     - 382 to 748 ps (366)
+     - 207 to 422 ps (215)
    * - from the broadcast registers
      - 680
-     - +31.6 ps
-     - 304 to 833 ps (529)
-     - 179 to 479 ps (300)
+     - +24.1 ps
+     - 315 to 864 ps (549)
+     - 182 to 481 ps (299)
 
-A lane's stall copy reaches both its stripes with 119.5 ps to spare, so the
+A lane's stall copy reaches both its stripes with 85.8 ps to spare, so the
 copy per stripe that the plan held in reserve is not needed.
 
 The sustained run (``test=workload``, the same six tiles as at four lanes)
-grids 1,920 visibilities in 143,089 cycles: 122,880 active (85.88%), 20,149
+grids 1,920 visibilities in 143,088 cycles: 122,880 active (85.88%), 20,148
 drain stall cycles (14.08%), 60 idle (0.04%), and no hazard, table or clear
 stall cycles. That is 64.00 cycles a visibility outside stalls and 74.53
 overall, 18.9 million visibilities a second at 1.41 GHz, against 33.1 million
@@ -1532,13 +1553,13 @@ APB between two snapshots.
      - 30,720 (75.18%)
      - 30,720 (75.18%)
    * - drain stalls, flush included
-     - 20,151 (24.66%)
-     - 10,068 (24.64%)
-     - 10,083 (24.68%)
+     - 20,143 (24.65%)
+     - 10,074 (24.65%)
+     - 10,069 (24.64%)
    * - hazard stalls
-     - 70 (0.09%)
+     - 78 (0.10%)
+     - 36 (0.09%)
      - 42 (0.10%)
-     - 28 (0.07%)
    * - table stalls
      - 0
      - 0
@@ -1554,5 +1575,8 @@ APB between two snapshots.
 
 The slice takes 32.00 cycles a visibility outside stalls and 42.56 overall,
 0.02349 visibilities a cycle or 33.1 million a second at 1.41 GHz. The
-model's hold sum over the run is 70 cycles, equal to the counted hazard
-stalls.
+model's hazard holds in the window add up to 78 cycles, equal to the
+counted hazard stalls. These are the figures of run ``signoff-record-1.2``,
+whose bench starts ``pclk`` at each run's own phase; with ``pclk`` at one
+phase in every run, before release 1.2, they were 70 hazard and 20,151
+drain stall cycles.

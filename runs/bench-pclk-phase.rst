@@ -237,3 +237,14 @@ move.
 The reset runs print no figures, so their start from a random state moves
 none. The record (``runs/signoff.csv``) was not changed: all three
 configurations are to be recorded together in one run.
+
+Recorded
+========
+
+Run ``signoff-record-1.2`` recorded these figures for all three
+configurations (``runs/signoff-record-1.2.rst``): the bench and power of both
+four-lane configurations with ``--only bench,power``, and the two-lane
+configuration whole. Every bench figure that it wrote equals the one in the
+tables above, and the power of the four-lane sustained window moved from
+109.73 to 110.17 mW. The DEF hashes of the four-lane layouts stay as
+released.

@@ -120,10 +120,10 @@ Figures
      - +8.6 ps
 
 Setup fell by 12.8 ps while staying positive. The worst path is still in a
-lane's multiply-accumulate, now ``u_lane_0.sum_q``, whose tail region holds
-more cells than before, since the drain logic of lane 0 joined its lane.
-We did not trade the area back, because the target is positive slack at
-every corner, which holds with margin.
+lane's multiply-accumulate, now ending at ``u_lane_0.sum_q``. The flow's
+setup after the tree moved between +4 and +16 ps over the four steps below,
+so we did not trace which change cost the 12.8 ps; the target is positive
+slack at every corner, which holds.
 
 The step from 1,451 to 458 came from the port buffers alone, to 150 with the
 banks' labels, to 106 and then 35 with the drain logic in its lanes and in

@@ -147,6 +147,61 @@ parasitics, one session a mode and corner.
      - 6,142
      - 43,383
      - 62.2%
+   * - lanes2-ports (two lanes, record lanes2-congestion)
+     - 66ca5ba+
+     - global route
+     - +14.1 (clock tree stage)
+     - 0
+     - +15.0 (clock tree stage)
+     - 458
+     - none
+     - not read
+     - not read
+     - not read
+   * - lanes2-bank-labels (record lanes2-congestion)
+     - 66ca5ba+
+     - global route
+     - +9.6 (clock tree stage)
+     - 0
+     - +15.0 (clock tree stage)
+     - 150
+     - none
+     - not read
+     - not read
+     - not read
+   * - lanes2-drain-lanes (record lanes2-congestion)
+     - 66ca5ba+
+     - global route
+     - +16.3 (clock tree stage)
+     - 0
+     - +15.0 (clock tree stage)
+     - 106
+     - none
+     - not read
+     - not read
+     - not read
+   * - lanes2-drain-merge (record lanes2-congestion)
+     - 7108698
+     - final, GDS
+     - +11.0 (flow report)
+     - 0
+     - sign-off +6.0
+     - 35
+     - 0
+     - 6,099
+     - 42,385
+     - 62.1%
+   * - lanes2-input-pins (records lanes2-congestion, lanes2-register-hold, views-lanes2-ss)
+     - 90bdeae
+     - final, GDS
+     - +11.5 (flow report)
+     - 0
+     - sign-off +11.4
+     - 31
+     - 0
+     - 6,078
+     - 42,200
+     - 62.0%
 
 Sign-off runs, each on a frozen copy of a flow run's results:
 
@@ -225,3 +280,27 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +29.2
      - +11.2
      - none (own scripts: floorplan and views, ``signoff/pending``)
+   * - signoff-l2-run4, two-lane configuration, timing, layout, logic and LVS only
+     - lanes2-drain-merge
+     - FAIL
+     - +16.9
+     - +6.0
+     - electrical (``presetn`` without a port buffer)
+   * - signoff-l2-run5, two-lane configuration, timing, layout, logic and LVS only
+     - lanes2-input-pins
+     - PARTIAL, every check run passed
+     - +16.4
+     - +11.4
+     - none
+   * - signoff-record-1.2, two-lane configuration, with --record
+     - lanes2-input-pins (dfe573d)
+     - PASS, 30 passed
+     - +16.4
+     - +11.4
+     - none (own scripts, run own-lanes2-1.2: 8 of 8)
+   * - signoff-record-1.2, 1.0 and ECO configurations, bench and power only, with --record
+     - as released (dfe573d)
+     - PARTIAL, both passed
+     - not run
+     - not run
+     - none

@@ -4,58 +4,58 @@ wsg_slice,bench_active_share_pct,75.18
 wsg_slice,bench_beats_drained,12288
 wsg_slice,bench_clear_share_pct,0
 wsg_slice,bench_cycles_per_vis,42.56
-wsg_slice,bench_drain_share_pct,24.66
+wsg_slice,bench_drain_share_pct,24.65
 wsg_slice,bench_first_half_active_cycles,30720
 wsg_slice,bench_first_half_active_share_pct,75.18
 wsg_slice,bench_first_half_clear_share_pct,0
-wsg_slice,bench_first_half_drain_share_pct,24.64
-wsg_slice,bench_first_half_hazard_share_pct,0.1
+wsg_slice,bench_first_half_drain_share_pct,24.65
+wsg_slice,bench_first_half_hazard_share_pct,0.09
 wsg_slice,bench_first_half_idle_cycles,30
 wsg_slice,bench_first_half_idle_share_pct,0.07
 wsg_slice,bench_first_half_stall_clear_cycles,0
-wsg_slice,bench_first_half_stall_drain_cycles,10068
-wsg_slice,bench_first_half_stall_hazard_cycles,42
+wsg_slice,bench_first_half_stall_drain_cycles,10074
+wsg_slice,bench_first_half_stall_hazard_cycles,36
 wsg_slice,bench_first_half_stall_table_cycles,0
 wsg_slice,bench_first_half_table_share_pct,0
 wsg_slice,bench_first_half_vis_gridded,960
 wsg_slice,bench_first_half_vis_per_cycle,0.02349
 wsg_slice,bench_first_half_window_cycles,40860
 wsg_slice,bench_hazard_model_cycles,186
-wsg_slice,bench_hazard_share_pct,0.09
+wsg_slice,bench_hazard_share_pct,0.1
 wsg_slice,bench_idle_cycles,60
 wsg_slice,bench_idle_share_pct,0.07
 wsg_slice,bench_second_half_active_cycles,30720
 wsg_slice,bench_second_half_active_share_pct,75.18
 wsg_slice,bench_second_half_clear_share_pct,0
-wsg_slice,bench_second_half_drain_share_pct,24.68
-wsg_slice,bench_second_half_hazard_share_pct,0.07
+wsg_slice,bench_second_half_drain_share_pct,24.64
+wsg_slice,bench_second_half_hazard_share_pct,0.1
 wsg_slice,bench_second_half_idle_cycles,30
 wsg_slice,bench_second_half_idle_share_pct,0.07
 wsg_slice,bench_second_half_stall_clear_cycles,0
-wsg_slice,bench_second_half_stall_drain_cycles,10083
-wsg_slice,bench_second_half_stall_hazard_cycles,28
+wsg_slice,bench_second_half_stall_drain_cycles,10069
+wsg_slice,bench_second_half_stall_hazard_cycles,42
 wsg_slice,bench_second_half_stall_table_cycles,0
 wsg_slice,bench_second_half_table_share_pct,0
 wsg_slice,bench_second_half_vis_gridded,960
 wsg_slice,bench_second_half_vis_per_cycle,0.02349
 wsg_slice,bench_second_half_window_cycles,40861
 wsg_slice,bench_stall_clear_cycles,0
-wsg_slice,bench_stall_drain_cycles,20151
-wsg_slice,bench_stall_hazard_cycles,70
+wsg_slice,bench_stall_drain_cycles,20143
+wsg_slice,bench_stall_hazard_cycles,78
 wsg_slice,bench_stall_table_cycles,0
-wsg_slice,bench_stress_active_cycles,7296
+wsg_slice,bench_stress_active_cycles,7264
 wsg_slice,bench_stress_beats_drained,6400
-wsg_slice,bench_stress_end_ns,18193
-wsg_slice,bench_stress_idle_cycles,416
+wsg_slice,bench_stress_end_ns,17982
+wsg_slice,bench_stress_idle_cycles,413
 wsg_slice,bench_stress_stall_clear_cycles,258
-wsg_slice,bench_stress_stall_drain_cycles,9544
-wsg_slice,bench_stress_stall_hazard_cycles,56
-wsg_slice,bench_stress_stall_table_cycles,8142
-wsg_slice,bench_stress_start_ns,6078
-wsg_slice,bench_stress_vis_gridded,228
+wsg_slice,bench_stress_stall_drain_cycles,9282
+wsg_slice,bench_stress_stall_hazard_cycles,54
+wsg_slice,bench_stress_stall_table_cycles,8144
+wsg_slice,bench_stress_start_ns,6077
+wsg_slice,bench_stress_vis_gridded,227
 wsg_slice,bench_stress_vis_interval_cycles,32
-wsg_slice,bench_sustained_end_ns,67498
-wsg_slice,bench_sustained_start_ns,9558
+wsg_slice,bench_sustained_end_ns,67492
+wsg_slice,bench_sustained_start_ns,9552
 wsg_slice,bench_table_share_pct,0
 wsg_slice,bench_vis_gridded,1920
 wsg_slice,bench_vis_interval_cycles,32
@@ -70,7 +70,7 @@ wsg_slice,exceptions,20
 wsg_slice,hold_slack_ns,0.011078
 wsg_slice,max_delays_ns,15.709
 wsg_slice,period_ns,0.709
-wsg_slice,power_mw,109.732
+wsg_slice,power_mw,110.175
 wsg_slice,setup_slack_ns,0.018043
 wsg_slice,synth_cells,49409
 wsg_slice,timed_endpoints,42885
@@ -80,58 +80,58 @@ wsg_slice_eco,bench_active_share_pct,75.18
 wsg_slice_eco,bench_beats_drained,12288
 wsg_slice_eco,bench_clear_share_pct,0
 wsg_slice_eco,bench_cycles_per_vis,42.56
-wsg_slice_eco,bench_drain_share_pct,24.66
+wsg_slice_eco,bench_drain_share_pct,24.65
 wsg_slice_eco,bench_first_half_active_cycles,30720
 wsg_slice_eco,bench_first_half_active_share_pct,75.18
 wsg_slice_eco,bench_first_half_clear_share_pct,0
-wsg_slice_eco,bench_first_half_drain_share_pct,24.64
-wsg_slice_eco,bench_first_half_hazard_share_pct,0.1
+wsg_slice_eco,bench_first_half_drain_share_pct,24.65
+wsg_slice_eco,bench_first_half_hazard_share_pct,0.09
 wsg_slice_eco,bench_first_half_idle_cycles,30
 wsg_slice_eco,bench_first_half_idle_share_pct,0.07
 wsg_slice_eco,bench_first_half_stall_clear_cycles,0
-wsg_slice_eco,bench_first_half_stall_drain_cycles,10068
-wsg_slice_eco,bench_first_half_stall_hazard_cycles,42
+wsg_slice_eco,bench_first_half_stall_drain_cycles,10074
+wsg_slice_eco,bench_first_half_stall_hazard_cycles,36
 wsg_slice_eco,bench_first_half_stall_table_cycles,0
 wsg_slice_eco,bench_first_half_table_share_pct,0
 wsg_slice_eco,bench_first_half_vis_gridded,960
 wsg_slice_eco,bench_first_half_vis_per_cycle,0.02349
 wsg_slice_eco,bench_first_half_window_cycles,40860
 wsg_slice_eco,bench_hazard_model_cycles,186
-wsg_slice_eco,bench_hazard_share_pct,0.09
+wsg_slice_eco,bench_hazard_share_pct,0.1
 wsg_slice_eco,bench_idle_cycles,60
 wsg_slice_eco,bench_idle_share_pct,0.07
 wsg_slice_eco,bench_second_half_active_cycles,30720
 wsg_slice_eco,bench_second_half_active_share_pct,75.18
 wsg_slice_eco,bench_second_half_clear_share_pct,0
-wsg_slice_eco,bench_second_half_drain_share_pct,24.68
-wsg_slice_eco,bench_second_half_hazard_share_pct,0.07
+wsg_slice_eco,bench_second_half_drain_share_pct,24.64
+wsg_slice_eco,bench_second_half_hazard_share_pct,0.1
 wsg_slice_eco,bench_second_half_idle_cycles,30
 wsg_slice_eco,bench_second_half_idle_share_pct,0.07
 wsg_slice_eco,bench_second_half_stall_clear_cycles,0
-wsg_slice_eco,bench_second_half_stall_drain_cycles,10083
-wsg_slice_eco,bench_second_half_stall_hazard_cycles,28
+wsg_slice_eco,bench_second_half_stall_drain_cycles,10069
+wsg_slice_eco,bench_second_half_stall_hazard_cycles,42
 wsg_slice_eco,bench_second_half_stall_table_cycles,0
 wsg_slice_eco,bench_second_half_table_share_pct,0
 wsg_slice_eco,bench_second_half_vis_gridded,960
 wsg_slice_eco,bench_second_half_vis_per_cycle,0.02349
 wsg_slice_eco,bench_second_half_window_cycles,40861
 wsg_slice_eco,bench_stall_clear_cycles,0
-wsg_slice_eco,bench_stall_drain_cycles,20151
-wsg_slice_eco,bench_stall_hazard_cycles,70
+wsg_slice_eco,bench_stall_drain_cycles,20143
+wsg_slice_eco,bench_stall_hazard_cycles,78
 wsg_slice_eco,bench_stall_table_cycles,0
-wsg_slice_eco,bench_stress_active_cycles,7296
+wsg_slice_eco,bench_stress_active_cycles,7264
 wsg_slice_eco,bench_stress_beats_drained,6400
-wsg_slice_eco,bench_stress_end_ns,18193
-wsg_slice_eco,bench_stress_idle_cycles,416
+wsg_slice_eco,bench_stress_end_ns,17982
+wsg_slice_eco,bench_stress_idle_cycles,413
 wsg_slice_eco,bench_stress_stall_clear_cycles,258
-wsg_slice_eco,bench_stress_stall_drain_cycles,9544
-wsg_slice_eco,bench_stress_stall_hazard_cycles,56
-wsg_slice_eco,bench_stress_stall_table_cycles,8142
-wsg_slice_eco,bench_stress_start_ns,6078
-wsg_slice_eco,bench_stress_vis_gridded,228
+wsg_slice_eco,bench_stress_stall_drain_cycles,9282
+wsg_slice_eco,bench_stress_stall_hazard_cycles,54
+wsg_slice_eco,bench_stress_stall_table_cycles,8144
+wsg_slice_eco,bench_stress_start_ns,6077
+wsg_slice_eco,bench_stress_vis_gridded,227
 wsg_slice_eco,bench_stress_vis_interval_cycles,32
-wsg_slice_eco,bench_sustained_end_ns,67498
-wsg_slice_eco,bench_sustained_start_ns,9558
+wsg_slice_eco,bench_sustained_end_ns,67492
+wsg_slice_eco,bench_sustained_start_ns,9552
 wsg_slice_eco,bench_table_share_pct,0
 wsg_slice_eco,bench_vis_gridded,1920
 wsg_slice_eco,bench_vis_interval_cycles,32
@@ -146,7 +146,7 @@ wsg_slice_eco,exceptions,20
 wsg_slice_eco,hold_slack_ns,0.011078
 wsg_slice_eco,max_delays_ns,15.709
 wsg_slice_eco,period_ns,0.709
-wsg_slice_eco,power_mw,109.732
+wsg_slice_eco,power_mw,110.175
 wsg_slice_eco,setup_slack_ns,0.018043
 wsg_slice_eco,synth_cells,49861
 wsg_slice_eco,timed_endpoints,42885
@@ -165,13 +165,13 @@ wsg_slice_lanes2,bench_first_half_hazard_share_pct,0
 wsg_slice_lanes2,bench_first_half_idle_cycles,30
 wsg_slice_lanes2,bench_first_half_idle_share_pct,0.04
 wsg_slice_lanes2,bench_first_half_stall_clear_cycles,0
-wsg_slice_lanes2,bench_first_half_stall_drain_cycles,10082
+wsg_slice_lanes2,bench_first_half_stall_drain_cycles,10081
 wsg_slice_lanes2,bench_first_half_stall_hazard_cycles,0
 wsg_slice_lanes2,bench_first_half_stall_table_cycles,0
 wsg_slice_lanes2,bench_first_half_table_share_pct,0
 wsg_slice_lanes2,bench_first_half_vis_gridded,960
 wsg_slice_lanes2,bench_first_half_vis_per_cycle,0.01342
-wsg_slice_lanes2,bench_first_half_window_cycles,71552
+wsg_slice_lanes2,bench_first_half_window_cycles,71551
 wsg_slice_lanes2,bench_hazard_model_cycles,0
 wsg_slice_lanes2,bench_hazard_share_pct,0
 wsg_slice_lanes2,bench_idle_cycles,60
@@ -192,38 +192,38 @@ wsg_slice_lanes2,bench_second_half_vis_gridded,960
 wsg_slice_lanes2,bench_second_half_vis_per_cycle,0.01342
 wsg_slice_lanes2,bench_second_half_window_cycles,71537
 wsg_slice_lanes2,bench_stall_clear_cycles,0
-wsg_slice_lanes2,bench_stall_drain_cycles,20149
+wsg_slice_lanes2,bench_stall_drain_cycles,20148
 wsg_slice_lanes2,bench_stall_hazard_cycles,0
 wsg_slice_lanes2,bench_stall_table_cycles,0
-wsg_slice_lanes2,bench_stress_active_cycles,15552
-wsg_slice_lanes2,bench_stress_beats_drained,8704
-wsg_slice_lanes2,bench_stress_end_ns,26022
-wsg_slice_lanes2,bench_stress_idle_cycles,422
+wsg_slice_lanes2,bench_stress_active_cycles,14464
+wsg_slice_lanes2,bench_stress_beats_drained,5376
+wsg_slice_lanes2,bench_stress_end_ns,21952
+wsg_slice_lanes2,bench_stress_idle_cycles,408
 wsg_slice_lanes2,bench_stress_stall_clear_cycles,258
-wsg_slice_lanes2,bench_stress_stall_drain_cycles,12372
+wsg_slice_lanes2,bench_stress_stall_drain_cycles,7734
 wsg_slice_lanes2,bench_stress_stall_hazard_cycles,0
-wsg_slice_lanes2,bench_stress_stall_table_cycles,8152
-wsg_slice_lanes2,bench_stress_start_ns,6078
-wsg_slice_lanes2,bench_stress_vis_gridded,243
+wsg_slice_lanes2,bench_stress_stall_table_cycles,8150
+wsg_slice_lanes2,bench_stress_start_ns,6077
+wsg_slice_lanes2,bench_stress_vis_gridded,226
 wsg_slice_lanes2,bench_stress_vis_interval_cycles,64
-wsg_slice_lanes2,bench_sustained_end_ns,111728
-wsg_slice_lanes2,bench_sustained_start_ns,10278
+wsg_slice_lanes2,bench_sustained_end_ns,111722
+wsg_slice_lanes2,bench_sustained_start_ns,10272
 wsg_slice_lanes2,bench_table_share_pct,0
 wsg_slice_lanes2,bench_vis_gridded,1920
 wsg_slice_lanes2,bench_vis_interval_cycles,64
 wsg_slice_lanes2,bench_vis_per_cycle,0.01342
-wsg_slice_lanes2,bench_vis_per_second,1.89197e+07
-wsg_slice_lanes2,bench_window_cycles,143089
-wsg_slice_lanes2,cell_area_um2,6141.99
+wsg_slice_lanes2,bench_vis_per_second,1.89198e+07
+wsg_slice_lanes2,bench_window_cycles,143088
+wsg_slice_lanes2,cell_area_um2,6078.05
 wsg_slice_lanes2,core_area_um2,29254.4
 wsg_slice_lanes2,die_area_um2,30013.3
 wsg_slice_lanes2,excepted_endpoints,588
 wsg_slice_lanes2,exceptions,20
-wsg_slice_lanes2,hold_slack_ns,0.01124
+wsg_slice_lanes2,hold_slack_ns,0.011412
 wsg_slice_lanes2,max_delays_ns,15.709
 wsg_slice_lanes2,period_ns,0.709
-wsg_slice_lanes2,power_mw,103.531
-wsg_slice_lanes2,setup_slack_ns,0.029181
+wsg_slice_lanes2,power_mw,101.926
+wsg_slice_lanes2,setup_slack_ns,0.016441
 wsg_slice_lanes2,synth_cells,34647
 wsg_slice_lanes2,timed_endpoints,33211
-wsg_slice_lanes2,wire_length_um,627926
+wsg_slice_lanes2,wire_length_um,498960
