@@ -49,9 +49,14 @@ max = 3
 committed = "views/wsg_slice.lef"
 built = "build/flow/base/views-eco/wsg_slice.lef"
 
+# Each model by name, since views/ also holds the two-lane slice's
 [[rebuilt]]
-committed = "views/wsg_slice_*.lib"
-built = "build/flow/base/views-eco/wsg_slice_*.lib"
+committed = "views/wsg_slice_ss.lib"
+built = "build/flow/base/views-eco/wsg_slice_ss.lib"
+
+[[rebuilt]]
+committed = "views/wsg_slice_ff.lib"
+built = "build/flow/base/views-eco/wsg_slice_ff.lib"
 
 # The bench's PSLVERR check against the 1.0 RTL, which lets PSLVERR stand
 # while PREADY is low in the cycle where presetn takes effect
