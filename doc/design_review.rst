@@ -370,7 +370,8 @@ their ``+test`` argument (specification, section Verification and sign-off).
      - minor
      - Further draws on the 1.1 layout, with the windows that each judged
        placed in the grid.
-     - ``scripts/drc_windows.py``, ``runs/drc-windows.rst``
+     - ``scripts/drc_windows.py``, ``runs/drc-windows.rst``; on the two-lane
+       slice ``runs/drc-windows-lanes2.rst`` (247 of 330 windows)
    * - R36
      - Neither Liberty nor the SDC limits fanout, and nothing said whether
        the chip needs one.

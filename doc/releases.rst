@@ -89,7 +89,8 @@ on the same layout:
    * - floorplan check
      - 83 of 83 items
    * - DRC, LVS
-     - 0 judged markers in the default draw, LVS clean
+     - 0 judged markers in the default draw and seeds 1 to 23 (247 of 330
+       windows judged, ``runs/drc-windows-lanes2.rst``), LVS clean
 
 What changed for the four-lane slice
 ------------------------------------
@@ -127,8 +128,8 @@ Open points
 -----------
 
 The README's open points apply. For the two-lane slice: four argued mutant
-survivors, setup +16.4 ps against +29.2 ps on the frozen layout, and DRC
-judged on sampled windows only.
+survivors, setup +16.4 ps against +29.2 ps on the frozen layout, and 83 DRC
+windows not judged (67 of them over macros with no standard cell).
 
 Release 1.1
 ===========

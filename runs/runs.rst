@@ -304,3 +304,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - not run
      - not run
      - none
+   * - lanes2-drc-default and lanes2-drc-1 to 23, two-lane configuration, drc only
+     - lanes2-input-pins (90bdeae)
+     - PARTIAL, drc passed in each, 247 of 330 windows judged
+     - not run
+     - not run
+     - none (``runs/drc-windows-lanes2.rst``)
