@@ -10,15 +10,19 @@ and today's four-lane synthesis is release 1.0's netlist byte for byte.
 Release 1.2
 ===========
 
-Release 1.2 ships ``wsg_slice_lanes2``, the two-lane slice, beside release
-1.1 of the four-lane slice. It records the figures of run
+Release 1.2 is commit 9452ffc. It ships ``wsg_slice_lanes2``, the two-lane
+slice, beside release 1.1 of the four-lane slice. It records the figures of
+run
 ``signoff-record-1.2`` in ``runs/signoff.csv``: the whole sign-off run of the
 two-lane configuration with ``--record``, and the bench and power figures of
 both four-lane configurations (``--only bench,power``), whose bench changed
 (record ``runs/signoff-record-1.2.rst``). ``make release`` from a clean
-checkout of the release commit builds all three layouts and their views and
-runs the three sign-off configurations under the release bars and the own
-scripts and view checks on all three layouts (run ``signoff-release-1.2``).
+checkout of 9452ffc built all three layouts and their views, ran the three
+sign-off configurations under the release bars and the own scripts and view
+checks on all three layouts: SIGNOFF PASS for each (30, 32 and 31 checks),
+every figure within the record (78 of 78 each), own scripts 8 of 8 on each
+layout, and the 1.0 DEF and 1.1 layout with their released hashes (run
+``signoff-release-1.2``, record ``runs/signoff-release-1.2.rst``).
 
 What ships
 ----------

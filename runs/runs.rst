@@ -304,6 +304,12 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - not run
      - not run
      - none
+   * - signoff-release-1.2, all three configurations
+     - rebuilt from a clean checkout of 9452ffc, release bars
+     - PASS, record 78 of 78 each; own scripts 8 of 8 on each layout
+     - +18.0 (four lanes), +16.4 (two lanes)
+     - +11.1, +11.4
+     - none
    * - lanes2-drc-default and lanes2-drc-1 to 23, two-lane configuration, drc only
      - lanes2-input-pins (90bdeae)
      - PARTIAL, drc passed in each, 247 of 330 windows judged
