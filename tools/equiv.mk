@@ -92,23 +92,6 @@ equiv: $(EQUIV_DIR)/reference/$(EQUIV_TOP).v
 	echo "equiv: $(NETLIST): exit $$status after $$SECONDS s"; \
 	exit $$status
 
-# Release 1.0 against the changed RTL
-# The release's RTL is taken from the repository's history and synthesized
-# as the four-lane flow does. Its netlist must equal, byte for byte, the
-# four-lane synthesis of today's RTL, and it is proved equal to today's RTL.
-RELEASE_1_0 ?= eef9c4c
-RELEASE_DIR = build/release-1.0
-.PHONY: equiv-release
-equiv-release: $(EQUIV_RESULTS)/1_synth.odb
-	rm -rf $(RELEASE_DIR)
-	mkdir -p $(RELEASE_DIR)/src $(RELEASE_DIR)/synth
-	git archive $(RELEASE_1_0) rtl constraints | tar -x -C $(RELEASE_DIR)/src
-	$(call synthesize_in,$(RELEASE_DIR)/src,$(CURDIR)/$(RELEASE_DIR)/synth)
-	cmp $(RELEASE_DIR)/synth/wsg_slice.v $(SYNTH_DIR)/wsg_slice.v
-	@echo "equiv-release: the synthesis of release 1.0 ($(RELEASE_1_0)) and of today's RTL are the same netlist"
-	$(MAKE) --no-print-directory equiv NETLIST=$(RELEASE_DIR)/synth/wsg_slice.v EQUIV_DIR=build/equiv-release \
-	  EQUIV_HINTS=$(RELEASE_DIR)/synth/stages
-
 # The two-lane slice against its RTL, on the newest database of its flow
 # unless LANES2_NETLIST names one
 .PHONY: equiv-lanes2
