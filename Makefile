@@ -53,7 +53,7 @@ $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
 	$(call stamp,Floorplan,$< $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,Placement,$< $(RESULTS)/2_floorplan.sdc flow/pins.tcl flow/place.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+	$(call stamp,Placement,$< $(RESULTS)/2_floorplan.sdc flow/pins.tcl flow/place.tcl flow/spares.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,Clock tree,$< $(RESULTS)/3_place.sdc flow/cts_before.tcl flow/cts_after.tcl flow/rc.tcl constraints/flow.sdc constraints/func.sdc)
@@ -117,143 +117,48 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW) do-gds
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
-# Each step of flow/views.tcl runs in a session of its own. The same rules
-# serve the 1.0 layout and the ECO's (view_rules RESULTS VIEWS). The Liberty
-# models and the LEF of the release that ships are committed under views/,
-# and sign-off holds them to the ones built here.
+# Each step of flow/views.tcl runs in a session of its own. The LEF and the
+# Liberty models are committed under views/, and sign-off holds them to the
+# ones built here.
 VIEW_CORNERS := ss ff
-view_files = $(2)/wsg_slice.gds $(2)/wsg_slice.lef \
-    $(foreach corner,$(VIEW_CORNERS),$(2)/wsg_slice_$(corner).lib) \
-    $(2)/wsg_slice.v $(2)/wsg_slice.spef \
-    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(2)/wsg_slice_$(mode)_$(corner).sdc))
-VIEW_FILES = $(call view_files,$(RESULTS),$(VIEWS_DIR))
+VIEW_FILES := $(VIEWS_DIR)/wsg_slice.gds $(VIEWS_DIR)/wsg_slice.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wsg_slice_$(corner).lib) \
+    $(VIEWS_DIR)/wsg_slice.v $(VIEWS_DIR)/wsg_slice.spef \
+    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wsg_slice_$(mode)_$(corner).sdc))
 views: $(VIEW_FILES)
 
 view_step = VIEW_STEP=$(1) VIEW_DIR=$(3) RESULTS_DIR=$(2) FLOW_HOME=$(FLOW_HOME)
 
-define view_rules
 # Sign-off's extraction, from the DEF
-$(2)/wsg_slice.spef: $(1)/6_final.def flow/views.tcl
-	@mkdir -p $(2)
-	$$(call view_step,parasitics,$(1),$(2)) openroad -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
+$(VIEWS_DIR)/wsg_slice.spef: $(RESULTS)/6_final.def flow/views.tcl
+	@mkdir -p $(@D)
+	$(call view_step,parasitics,$(RESULTS),$(VIEWS_DIR)) openroad -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
 
-$(2)/wsg_slice_%.lib: $(1)/6_final.odb $(2)/wsg_slice.spef flow/views.tcl constraints/func.sdc
-	$$(call view_step,model,$(1),$(2)) VIEW_CORNER=$$* $$(call pnr_script,flow/views.tcl) > $$@.log 2>&1
+$(VIEWS_DIR)/wsg_slice_%.lib: $(RESULTS)/6_final.odb $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,model,$(RESULTS),$(VIEWS_DIR)) VIEW_CORNER=$* $(call pnr_script,flow/views.tcl) > $@.log 2>&1
 
-$(2)/wsg_slice.lef: $(2)/wsg_slice_ss.lib ;
+$(VIEWS_DIR)/wsg_slice.lef: $(VIEWS_DIR)/wsg_slice_ss.lib ;
 
 # Plain constraints of each mode and corner, timed as sign-off times them
-$(2)/wsg_slice_func_%.sdc: $(1)/6_final.v $(2)/wsg_slice.spef flow/views.tcl constraints/func.sdc
-	$$(call view_step,constraints,$(1),$(2)) VIEW_MODE=func VIEW_CORNER=$$* sta -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
+$(VIEWS_DIR)/wsg_slice_func_%.sdc: $(RESULTS)/6_final.v $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,constraints,$(RESULTS),$(VIEWS_DIR)) VIEW_MODE=func VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
 
-$(2)/wsg_slice_shift_%.sdc: $(1)/6_final.v $(2)/wsg_slice.spef flow/views.tcl constraints/shift.sdc
-	$$(call view_step,constraints,$(1),$(2)) VIEW_MODE=shift VIEW_CORNER=$$* sta -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
+$(VIEWS_DIR)/wsg_slice_shift_%.sdc: $(RESULTS)/6_final.v $(VIEWS_DIR)/wsg_slice.spef flow/views.tcl constraints/shift.sdc
+	$(call view_step,constraints,$(RESULTS),$(VIEWS_DIR)) VIEW_MODE=shift VIEW_CORNER=$* sta -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $@.log 2>&1
 
-$(2)/wsg_slice.v: $(1)/6_final.v
-	@mkdir -p $(2)
-	cp $$< $$@
-
-$(2)/wsg_slice.gds: $(1)/6_final.gds
-	@mkdir -p $(2)
-	cp $$< $$@
-endef
-$(eval $(call view_rules,$(RESULTS),$(VIEWS_DIR)))
-
-# Release 1.1: functional ECO on the routed 1.0 layout
-# The RTL and bench changes are patches in eco/, applied to a copy of the
-# sources in build/eco/src. The patched RTL is synthesized there for the
-# equivalence checks only. eco/pslverr.tcl edits the 1.0 routed database, and
-# the flow's final report and GDS steps then run on it as a variant of their
-# own. CI gives ECO_START the routed stage of its own run.
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/pslverr_rtl.patch eco/pslverr_bench.patch
-ECO_TREE := rtl tb model tests constraints design.json design_lanes2.json
-ECO_RESULTS := $(FLOW_DIR)/results/asap7/wsg_slice/eco
-ECO_VIEWS_DIR := $(FLOW_DIR)/views-eco
-ECO_START ?= $(RESULTS)/6_final.odb
-ECO_SDC := $(dir $(ECO_START))$(basename $(notdir $(ECO_START))).sdc
-ECO_FLOW = $(FLOW_MAKE) \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
-    FLOW_VARIANT=eco \
-    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-
-.PHONY: eco eco-src eco-synth eco-layout eco-views equiv-eco
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
-eco-src: $(ECO_BUILD)/design.json
-eco-synth: $(ECO_BUILD)/synth/wsg_slice.v
-eco-layout: $(ECO_RESULTS)/6_1_fill.odb
-eco-views: $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR))
-
-$(ECO_BUILD)/src.sum: FORCE
+$(VIEWS_DIR)/wsg_slice.v: $(RESULTS)/6_final.v
 	@mkdir -p $(@D)
-	$(call stamp,ECO,$(ECO_PATCHES) $(shell find $(ECO_TREE) -type f | sort))
+	cp $< $@
 
-# Patched sources, and their design description with paths from the root
-$(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREE) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  prefix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
-	  d["files"] = prefix(d["files"]); d["inc"] = prefix(d["inc"]); \
-	  d["bench"]["files"] = prefix(d["bench"]["files"]); d["bench"]["inc"] = prefix(d["bench"]["inc"]); \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
-
-$(ECO_BUILD)/synth.sum: $(ECO_BUILD)/design.json FORCE
+$(VIEWS_DIR)/wsg_slice.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	$(call stamp,Design,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(SYNTH_SOURCES) constraints/func.sdc)
-
-$(ECO_BUILD)/synth/wsg_slice.v: $(ECO_BUILD)/synth.sum
-	@mkdir -p $(ECO_BUILD)/synth
-	$(call synthesize_in,$(ECO_SRC),$(CURDIR)/$(ECO_BUILD)/synth)
-	grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/synth/synth_results.txt
-
-# The edit on the routed database
-$(ECO_BUILD)/layout.sum: $(ECO_START) FORCE
-	@mkdir -p $(@D)
-	$(call stamp,ECO,$(ECO_START) $(ECO_SDC) eco/pslverr.tcl flow/rc.tcl)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/layout.sum
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_SDC) $(ECO_RESULTS)/6_final.sdc
-	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	ECO_DIR=$(ECO_RESULTS) ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) FLOW_HOME=$(FLOW_HOME) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=flow/rc.tcl \
-	  $(call pnr_script,eco/pslverr.tcl) > $(ECO_RESULTS)/eco.log 2>&1
-	cat $(ECO_RESULTS)/eco.rpt
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_report
-
-$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
-
-$(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
-	$(call write_def,$<,$@)
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def
-	$(ECO_FLOW) do-gds
-
-$(eval $(call view_rules,$(ECO_RESULTS),$(ECO_VIEWS_DIR)))
-
-# Equivalence of the ECO's netlist with the patched RTL
-ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
-equiv-eco: $(ECO_BUILD)/synth/wsg_slice.v
-	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_NETLIST) EQUIV_DIR=build/equiv-eco \
-	  EQUIV_HINTS=$(ECO_BUILD)/synth/stages EQUIV_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+	cp $< $@
 
 # The views against the routed slice: each Liberty model and plain SDC timed
 # at the ports against flat timing, and the LEF against the DEF
-.PHONY: check-views check-views-eco
+.PHONY: check-views
 check-views: $(VIEW_FILES)
 	scripts/check_views.sh
-
-check-views-eco: $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR))
-	RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) OUT=build/checks/views-eco scripts/check_views.sh
 
 # Pictures of the latest layout stage
 LATEST_DEF = $(lastword $(sort $(wildcard $(RESULTS)/[2-6]_*.def)))
@@ -314,7 +219,7 @@ $(LANES2_STAMPS)/floorplan.sum: $(LANES2_RESULTS)/1_synth.odb FORCE
 	$(call lanes2_stamp,Floorplan,$< $(LANES2_RESULTS)/1_synth.sdc flow/floorplan.tcl flow/lanes2_macros.tcl flow/lanes2_regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(LANES2_STAMPS)/place.sum: $(LANES2_RESULTS)/2_floorplan.odb FORCE
-	$(call lanes2_stamp,Placement,$< $(LANES2_RESULTS)/2_floorplan.sdc flow/lanes2_pins.tcl flow/lanes2_ports.tcl flow/lanes2_place.tcl flow/place.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+	$(call lanes2_stamp,Placement,$< $(LANES2_RESULTS)/2_floorplan.sdc flow/lanes2_pins.tcl flow/lanes2_ports.tcl flow/lanes2_place.tcl flow/place.tcl flow/spares.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(LANES2_STAMPS)/cts.sum: $(LANES2_RESULTS)/3_place.odb FORCE
 	$(call lanes2_stamp,Clock tree,$< $(LANES2_RESULTS)/3_place.sdc flow/cts_before.tcl flow/lanes2_cts_before.tcl flow/cts_after.tcl flow/lanes2_cts_after.tcl flow/rc.tcl constraints/flow.sdc constraints/func.sdc)
@@ -369,26 +274,10 @@ lanes2-picture:
 lanes2-clean:
 	rm -rf $(LANES2_DIR)
 
-# Two-lane sources for sign-off
-# The two-lane slice is checked on release 1.1's patched sources, as the ECO
-# configuration is, with the patched copy of its own design description
-# (design_lanes2.json) given the same paths.
-LANES2_BUILD := build/lanes2
-.PHONY: lanes2-src
-lanes2-src: $(LANES2_BUILD)/design.json
-
-$(LANES2_BUILD)/design.json: $(ECO_BUILD)/design.json
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  prefix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
-	  d["files"] = prefix(d["files"]); d["inc"] = prefix(d["inc"]); \
-	  d["bench"]["files"] = prefix(d["bench"]["files"]); d["bench"]["inc"] = prefix(d["bench"]["inc"]); \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design_lanes2.json $(ECO_SRC) $@
-
 # Two-lane hand-off views and own checks
 # The views of wsg_slice_lanes2 come from its final layout by the steps of
-# flow/views.tcl under its own name, and stay in the build folder until the
-# derivative ships.
+# flow/views.tcl under its own name. Its LEF and Liberty models are committed
+# under views/ beside the four-lane ones.
 LANES2_VIEWS_DIR := $(LANES2_DIR)/views
 LANES2_VIEW_FILES := $(foreach suffix,.gds .lef _ss.lib _ff.lib .v .spef \
     $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)), \
@@ -432,23 +321,21 @@ lanes2-check-views: $(LANES2_VIEW_FILES)
 lanes2-own-checks: $(LANES2_VIEW_FILES) $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v
 	scripts/own_checks.sh $(LANES2_RESULTS) build/checks-lanes2/final $(LANES2_VIEWS_DIR) wsg_slice_lanes2
 
-# Sign-off: the command's whole run on the 1.0 layout, the ECO's and the
-# two-lane slice's, side by side with SIGNOFF_THREADS each, then the
-# project's own scripts on all three; all must pass. The views are built
-# first, since sign-off holds the committed ones to the ECO's. RECORD=1 also
-# writes the runs' figures to runs/signoff.csv. These rules come last, since
-# they name every level's files.
+# Sign-off: the command's whole run on both macros, side by side with
+# SIGNOFF_THREADS each, then the project's own scripts on both layouts; all
+# must pass. The views are built first, since sign-off holds the committed
+# ones to them. RECORD=1 also writes the runs' figures to runs/signoff.csv.
+# These rules come last, since they name every level's files.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
+SIGNOFF_CONFIGS := wsg_slice wsg_slice_lanes2
 SIGNOFF_INPUTS = $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEW_FILES) \
-    $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
-    $(call view_files,$(ECO_RESULTS),$(ECO_VIEWS_DIR)) $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/wsg_slice.v \
     $(LANES2_RESULTS)/6_final.gds $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v \
-    $(LANES2_VIEW_FILES) $(LANES2_BUILD)/design.json
+    $(LANES2_VIEW_FILES)
 # The runs go side by side unless they record, since each run with --record
 # rewrites runs/signoff.csv.
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 7
 run_signoff = status=0; mkdir -p build/signoff-logs; pids=; \
-	for name in wsg_slice wsg_slice_eco wsg_slice_lanes2; do \
+	for name in $(SIGNOFF_CONFIGS); do \
 	  log=build/signoff-logs/$$name-$(2).log; \
 	  if [ -n "$(RECORD)" ]; then \
 	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(1) > $$log 2>&1 || status=1; \
@@ -457,9 +344,8 @@ run_signoff = status=0; mkdir -p build/signoff-logs; pids=; \
 	  fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for name in wsg_slice wsg_slice_eco wsg_slice_lanes2; do cat build/signoff-logs/$$name-$(2).log; done; \
+	for name in $(SIGNOFF_CONFIGS); do cat build/signoff-logs/$$name-$(2).log; done; \
 	scripts/own_checks.sh $(RESULTS) build/checks/$(2) $(VIEWS_DIR) || status=1; \
-	scripts/own_checks.sh $(ECO_RESULTS) build/checks/$(2)-eco $(ECO_VIEWS_DIR) || status=1; \
 	scripts/own_checks.sh $(LANES2_RESULTS) build/checks/$(2)-lanes2 $(LANES2_VIEWS_DIR) wsg_slice_lanes2 || status=1; \
 	exit $$status
 

@@ -3,9 +3,18 @@ wsg_slice releases
 ==================
 
 Releases 1.0 and 1.1 are of the four-lane macro ``wsg_slice``, and release
-1.2 adds the two-lane macro ``wsg_slice_lanes2``. Release 1.1 still ships for
-the four-lane slice: make rebuilds the 1.0 DEF and the 1.1 layout unchanged,
-and today's four-lane synthesis is release 1.0's netlist byte for byte.
+1.2 adds the two-lane macro ``wsg_slice_lanes2``. The four-lane RTL now
+holds release 1.1's PSLVERR gate itself, so later commits no longer build
+the 1.0 layout or the ECO on it. Each release is rebuilt from its own
+commit instead, as its section below shows, and its run records stay in
+``runs/``.
+
+Every rebuild starts from a fresh clone checked out at the release commit,
+with the locked originals beside it as for any sign-off run. ``make
+release`` then builds the layouts and views of that commit and runs its
+sign-off configurations under the release bars, followed by the project's
+own scripts and view checks. The runs' figures must lie within the record
+that the commit holds in ``runs/signoff.csv``.
 
 Release 1.2
 ===========
@@ -51,6 +60,24 @@ with release 1.1's PSLVERR behaviour. A visibility takes 64 cycles, the ID
 register reads 0x57534702, and the pins stand in other places (*wsg_slice
 interface*, section Two-lane slice; integration notes, section Two-lane
 slice).
+
+Rebuilding release 1.2
+----------------------
+
+::
+
+   git clone REPOSITORY wsg-1.2
+   cd wsg-1.2
+   git checkout --detach 9452ffc
+   make release
+
+This builds all three layouts of the commit (1.0, the 1.1 ECO on it and the
+two-lane slice) and runs the three configurations side by side, which took
+74 minutes in run ``signoff-release-1.2``, the last to do so. ``make
+lanes2-gds lanes2-views`` builds only the two-lane layout and its views. In
+that run the two-lane DEF was the layout of run ``signoff-record-1.2``
+apart from the router's first comment line, and the two-lane LEF and
+Liberty models equalled those in ``views/`` byte for byte.
 
 Two-lane figures
 ----------------
@@ -160,7 +187,7 @@ The change is made as an ECO on the routed 1.0 layout, so the placed and
 routed slice stays as it was signed off. The frozen design is not edited:
 ``make`` rebuilds the 1.0 layout with the same DEF as release 1.0, and the
 RTL and bench changes are patches in ``eco/`` that make applies to a copy of
-the sources. ``eco/pslverr.tcl`` finds the PSLVERR register, the port and
+the sources. The ECO script ``eco/pslverr.tcl`` finds the PSLVERR register, the port and
 the synchronized APB reset by query, places one OR2 in place of fill next to
 the pin, and routes only the three nets whose pins changed.
 
@@ -198,21 +225,39 @@ Views
 -----
 
 The hand-off views of 1.1 come from the ECO's database (``make
-eco-views``), and ``views/`` holds the LEF and Liberty of 1.1. The LEF is
-the same file as at 1.0; the Liberty arcs that moved are those from
+eco-views``), and ``views/`` at this release holds the LEF and Liberty of
+1.1. The LEF is the same file as at 1.0; the Liberty arcs that moved are those from
 ``pclk`` to ``apb_pslverr`` and ``apb_pready`` (integration notes, Changes
 from release 1.0).
 
 Sign-off configurations
 -----------------------
 
-``signoff/wsg_slice.toml`` judges the 1.0 layout and
+At this release ``signoff/wsg_slice.toml`` judges the 1.0 layout and
 ``signoff/wsg_slice_eco.toml`` the 1.1 layout; both include the same locked
 limits and common settings. The ECO configuration adds a ``[frozen]`` table
 with the 1.0 routed DEF as its start, goals on the cells added, removed,
 moved and resized and on the nets rerouted, the views of 1.1 as rebuilt
 files, and a fault that puts the 1.0 RTL back and must fail the bench.
 Equivalence and the RTL comparison run against the patched RTL.
+
+Rebuilding release 1.1
+----------------------
+
+::
+
+   git clone REPOSITORY wsg-1.1
+   cd wsg-1.1
+   git checkout --detach 54cd18f
+   make release
+
+This rebuilds the 1.0 layout, applies the ECO to it and runs both
+configurations. ``make eco eco-views`` builds only the 1.1 layout and its
+views. Run ``signoff-release-1.1`` did so from this commit (90 minutes on
+8 threads). The last run to rebuild the 1.1 layout is
+``signoff-release-1.2``, from commit 9452ffc with the same commands, whose
+1.1 DEF (sha256 31161cfec982d0c4...) equals that of release 1.1 and whose
+ECO configuration passed under the release bars.
 
 Open points
 -----------
@@ -321,6 +366,22 @@ and scripts.
 
 Setup (+18.0 ps at SS), hold, utilization, cell counts and DRC are the same
 as in the first pass.
+
+Rebuilding release 1.0
+----------------------
+
+::
+
+   git clone REPOSITORY wsg-1.0
+   cd wsg-1.0
+   git checkout --detach eef9c4c
+   make release
+
+``make gds views`` builds only the layout and its views. Run
+``signoff-release`` did so from this commit. The last run to rebuild the
+1.0 layout is ``signoff-release-1.2``, from commit 9452ffc, whose 1.0 DEF
+(sha256 a4df881f97f6fbe9...) is the file of release 1.0 and whose 1.0
+configuration passed under the release bars.
 
 Open points
 -----------

@@ -33,6 +33,7 @@ four_lanes() {
     --only lock,design,bench,coverage,mutants
   step unit tests/unit/run.sh
   step reset_xcheck tests/xcheck/run.sh
+  step pslverr_reset env PSLVERR_BUILD=build/ci/pslverr tests/pslverr/run.sh
 
   # Flow at full size through detailed routing
   step flow make place route THREADS="$threads"
@@ -45,21 +46,11 @@ four_lanes() {
     -D final=5_route --only macros,grid,routing,constrained,sdc,exceptions,slack
   step equiv make equiv NETLIST=$results/5_route.odb
   step scan_shift scripts/scan_shift_sim build/equiv/5_route/layout.v $results/scan_chains.txt build/ci/scan_shift
-
-  # Release 1.1: the ECO on this run's routed database, its configuration's
-  # function checks on the patched sources, and its netlist against the
-  # patched RTL. The start is given in the environment, since make's command
-  # line is part of every stage's input sum.
-  step eco env ECO_START=$results/5_route.odb make eco-layout THREADS="$threads"
-  step eco_function signoff run signoff/wsg_slice_eco.toml -j "$threads" \
-    --out build/ci/signoff-eco --only lock,design,bench
-  step eco_equiv env ECO_NETLIST=build/flow/base/results/asap7/wsg_slice/eco/6_1_fill.odb \
-    make equiv-eco THREADS="$threads"
 }
 
 two_lanes() {
-  # Function: bench, coverage and mutants on the patched sources, the same
-  # drain beats as at four lanes, and the reset check
+  # Function: bench, coverage and mutants, the same drain beats as at four
+  # lanes, and the reset check
   step lanes2_function signoff run signoff/wsg_slice_lanes2.toml -j "$threads" \
     --out build/ci/signoff-lanes2-function --only lock,design,bench,coverage,mutants
   step lanes2_beats env BENCH_BUILD=build/ci/compare_lanes tests/compare_lanes.sh --quick
@@ -81,9 +72,6 @@ two_lanes() {
 }
 
 start=$SECONDS
-# release 1.1's patched sources, which both macros' function checks read
-step sources make eco-src lanes2-src
-
 four_lanes > build/ci/four_lanes.out 2>&1 &
 two_lanes > build/ci/two_lanes.out 2>&1 &
 wait

@@ -12,8 +12,19 @@ synth = "$results/1_2_yosys.v"
 def = "$results/$final.def"
 gds = "$results/6_final.gds"
 
-# The committed hand-off views are those of the layout that ships, the ECO's,
-# and signoff/wsg_slice_eco.toml holds them to what make builds.
+# Hand-off views, built again by make views. Each model is named, since
+# views/ also holds the two-lane slice's.
+[[rebuilt]]
+committed = "views/wsg_slice.lef"
+built = "build/flow/base/views/wsg_slice.lef"
+
+[[rebuilt]]
+committed = "views/wsg_slice_ss.lib"
+built = "build/flow/base/views/wsg_slice_ss.lib"
+
+[[rebuilt]]
+committed = "views/wsg_slice_ff.lib"
+built = "build/flow/base/views/wsg_slice_ff.lib"
 
 # Latency checks of the testbench at the SRAM pins and the east port, each seen
 # failing on a planted fault. The runs go on past the first failed check, since
@@ -69,3 +80,17 @@ name = "hazard_no_hold"
 patch = "tests/cases/hazard_no_hold.patch"
 command = "tests/run_bench.sh --quick --errors 1000 --only test=hazard"
 says = "before the write owed to its read"
+
+# The lanes' clock gate assertions: a gate closed one cycle before the
+# write-back, and a gate that never closes
+[[fault]]
+name = "gate_closes_early"
+patch = "tests/cases/gate_closes_early.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
+says = "CE high while its clock gate is closed"
+
+[[fault]]
+name = "gate_held_open"
+patch = "tests/cases/gate_held_open.patch"
+command = "tests/run_bench.sh --quick --errors 1000 --only test=drain"
+says = "without an access"

@@ -1,9 +1,7 @@
 # Two-lane slice wsg_slice_lanes2, a second macro from the same sources
 include = ["signoff/wsg_slice_lanes2.limits.toml", "signoff/wsg_slice.common.toml"]
 
-# The changed sources with the patches of eco/ applied, as release 1.1's
-# bench, and the two-lane top (make lanes2-src)
-design = "build/lanes2/design.json"
+design = "design_lanes2.json"
 
 # The flow's results folder and final stage; CI names the routed stage with
 # -D final=5_route.
@@ -68,6 +66,18 @@ name = "issue_row_twice"
 patch = "tests/cases/issue_row_twice.patch"
 command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=hazard"
 says = "before the write owed to its read"
+
+[[fault]]
+name = "gate_closes_early"
+patch = "tests/cases/gate_closes_early.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "CE high while its clock gate is closed"
+
+[[fault]]
+name = "gate_held_open"
+patch = "tests/cases/gate_held_open.patch"
+command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
+says = "without an access"
 
 # Hand-off views of the two-lane slice, built again by make lanes2-views
 [[rebuilt]]
