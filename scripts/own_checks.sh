@@ -16,9 +16,11 @@ mkdir -p "$out"
 case $top in
   wsg_slice)
     flow_config=flow/config.mk
+    released_lef=views/released/wsg_slice-1.1.lef
     ;;
   wsg_slice_lanes2)
     flow_config=flow/lanes2.mk
+    released_lef=views/released/wsg_slice_lanes2-1.2.lef
     export STALL_REGISTERS="u_hazard.stall_q u_hazard.stall_lane_q[0] u_hazard.stall_lane_q[1]
       u_hazard.stall_kernel_q u_hazard.stall_ingress_q"
     export BROADCAST_LANES=2
@@ -67,6 +69,8 @@ check sram_clock env "${timing_env[@]}" sta -threads 2 -no_init -no_splash -exit
 check scan_shift scripts/scan_shift_sim $results/6_final.v $results/scan_chains.txt "$out/scan_shift"
 check reset_xcheck tests/xcheck/run.sh $results/6_final.v
 check views env RESULTS=$results VIEWS_DIR=$views OUT=$out/views scripts/check_views.sh
+check lef_footprint scripts/check_lef_footprint.py $views/$top.lef $released_lef
+check sram_power scripts/check_sram_power.py "${SIGNOFF_DIR:-build/signoff/$top}" signoff/$top.limits.toml $top
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
