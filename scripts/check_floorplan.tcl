@@ -888,5 +888,135 @@ result [expr {[llength $first_stages] > 0 && [llength $chained_synchronizers] ==
   "[llength $chained_synchronizers] of [llength $synchronizers] synchronizer flops in chains\
   [lrange $chained_synchronizers 0 4]"
 
+# Chain lengths
+# The pclk chain holds only the APB side's flops, so only the clk chains are
+# balanced against each other.
+set clk_lengths {}
+foreach chain [dict keys $chains] {
+  if {$chain_clock($chain) eq "clk"} {
+    lappend clk_lengths [llength [dict get $chains $chain]]
+  }
+}
+set clk_lengths [lsort -integer $clk_lengths]
+set shortest [lindex $clk_lengths 0]
+set longest [lindex $clk_lengths end]
+result [expr {[llength $clk_lengths] == $chain_count - 1 && $longest - $shortest <= 1}] scan_lengths \
+  "[llength $clk_lengths] clk chains of $shortest to $longest flops (target within one flop)"
+
+# Spare cells
+# Group G is spare_G_inv, _nand2, _nor2, _ao22, _buf and _flop with their
+# tie cell spare_G_tie. A group stands where the mean of its cells' centres
+# is.
+set setting [exec make --no-print-directory -s -f $::env(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$::env(FLOW_CONFIG) print-WSG_SPARE_GROUPS 2>@1]
+set spare_groups ""
+regexp {WSG_SPARE_GROUPS\s*[:=]\s*(\d+)} $setting -> spare_groups
+set spare_kinds {inv ^INV nand2 ^NAND2 nor2 ^NOR2 ao22 ^AO22 buf ^BUF flop {^(SDF|DFF)} tie ^TIE}
+
+set spares [dict create]
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] eq "CORE"} {
+    incr cell_count
+  }
+  set name [plain_name $inst]
+  if {[string match spare_* $name]} {
+    dict set spares $name $inst
+  }
+}
+
+set complete {}
+set faults {}
+set chained [dict create]
+dict for {chain names} $chains {
+  foreach name $names {
+    dict set chained [string map {\\ ""} $name] $chain
+  }
+}
+set unchained {}
+if {$spare_groups ne ""} {
+  for {set group 0} {$group < $spare_groups} {incr group} {
+    set whole 1
+    set x 0.0
+    set y 0.0
+    foreach {kind pattern} $spare_kinds {
+      set name spare_${group}_$kind
+      if {![dict exists $spares $name]} {
+        set whole 0
+        lappend faults "$name missing"
+        continue
+      }
+      set inst [dict get $spares $name]
+      dict unset spares $name
+      set master [[$inst getMaster] getName]
+      if {![regexp $pattern $master]} {
+        set whole 0
+        lappend faults "$name is $master"
+        continue
+      }
+      lassign [centre_of $inst] cell_x cell_y
+      set x [expr {$x + $cell_x / 7.0}]
+      set y [expr {$y + $cell_y / 7.0}]
+    }
+    if {$whole} {
+      lappend complete [list $group $x $y]
+      if {![dict exists $chained spare_${group}_flop]} {
+        lappend unchained spare_${group}_flop
+      }
+    }
+  }
+}
+set others [lsort -dictionary [dict keys $spares]]
+if {$spare_groups eq ""} {
+  set figure "no WSG_SPARE_GROUPS in the flow settings"
+} else {
+  set figure "[llength $complete] complete of $spare_groups"
+}
+append figure [format ", %d cells, %.2f %% of %d" [expr {7 * [llength $complete]}] \
+  [expr {$cell_count ? 700.0 * [llength $complete] / $cell_count : 0.0}] $cell_count]
+if {[llength $faults]} {
+  append figure ", [llength $faults] faults: [join [lrange $faults 0 4] {; }]"
+}
+if {[llength $others]} {
+  append figure ", [llength $others] spare cells outside the groups [lrange $others 0 4]"
+}
+result [expr {$spare_groups ne "" && $spare_groups > 0 && [llength $complete] == $spare_groups
+              && [llength $others] == 0}] spare_groups $figure
+result [expr {[llength $complete] > 0 && [llength $unchained] == 0}] spare_flops \
+  "[expr {[llength $complete] - [llength $unchained]}] of [llength $complete] spare flops in scan chains\
+  [lrange $unchained 0 4]"
+
+# Spread over the floorplan's regions
+# Lane bands are the band under each lane's stripes, channels run between a
+# stripe's banks in the bank rows, and the columns lie west and east of the
+# stripes (none in the west at two lanes).
+set regions {}
+foreach lane [lsort -integer [array names lanes]] {
+  set west_stripe [expr {$lane * $slots_per_lane}]
+  set east_stripe [expr {$west_stripe + $slots_per_lane - 1}]
+  lappend regions "lane band $lane" [format {expr {[within $x %f %f] && [within $y %f %f]}} \
+    $stripe_west($west_stripe) $stripe_east($east_stripe) $band_y0 $band_y1]
+}
+for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
+  lappend regions "channel $stripe" [format {expr {[within $x %f %f] && ($y < %f || $y > %f)}} \
+    $channel_x0($stripe) $channel_x1($stripe) $band_y0 $band_y1]
+}
+if {$stripe_count > 0 && !$two_lanes} {
+  lappend regions "west column" [format {expr {$x < %f}} $stripe_west(0)]
+}
+lappend regions "east column" [format {expr {$x > %f}} $stripes_x1]
+foreach {region test} $regions {
+  set members {}
+  foreach entry $complete {
+    lassign $entry group x y
+    if {[apply [list {x y} $test] $x $y]} {
+      lappend members $group
+    }
+  }
+  result [expr {[llength $members] > 0}] spare_spread \
+    "$region: [llength $members] groups [lrange $members 0 7]"
+}
+
 puts "floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
