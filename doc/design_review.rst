@@ -11,7 +11,8 @@ and R20 were found while the specification was written, and R21 to R24 by the
 first layout and sign-off runs and by the testbench. R25 to R32 come from a
 reading of the signed-off work before release, and R33 to R36 from a
 reading of release 1.0. Rows D1 to D5, in their own table below, come
-from the check of the two-lane derivative and its closure. Bench runs are named by
+from the check of the two-lane derivative and its closure, and rows P1 to P5
+from the check of release 1.3's gated bank clocks. Bench runs are named by
 their ``+test`` argument (specification, section Verification and sign-off).
 
 .. list-table::
@@ -485,3 +486,102 @@ slots, table reads, load mode and drains stall both lanes together on even
 phases, layers 255 to 258 map onto the two lanes correctly, and the first
 drain beat still leaves 3 cycles after its read.
 
+Gated bank clocks (release 1.3)
+===============================
+
+The plan's section on gating the grid bank clocks was checked against the
+requirements and the rest of the plan before any work on it, in the same
+way, at both lane counts. Rows P1 to P5 are its findings. Figures still to
+come from the 1.3 layouts are marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The ICG that drives a bank's 25 fF clock pin takes about 45 to 80 ps
+       at SS and 23 to 40 ps at FF. Hung at the tap that the bank's clock
+       used, 15 to 25 ps ahead of the registers, it puts the SRAM pin 20 to
+       66 ps behind its drivers at SS and 10 to 32 ps behind at FF. Every
+       bank input then misses the SRAM's 50 ps hold at FF, and the skew
+       grows to about 100 ps.
+     - serious
+     - The gate stands beside its bank's clock pin, and its clock input is
+       hung on a branch that leads the registers by the SRAM lead plus the
+       gate's own delay. The lead is still measured at the SRAM pin and held
+       to its released window (specification, Clock plan).
+     - ``scripts/sram_clock.tcl`` and ``scripts/clock_skew.tcl`` on both
+       1.3 layouts, and sign-off hold at FF, measured on the 1.3 layouts
+   * - P2
+     - The gate's delay lies in the part of the SRAM's clock path that its
+       drivers do not share. With 5% OCV on it, the capture edge of the
+       paths from the stall copies to the bank enables moves by 2 to 4 ps
+       at SS, so the stall's reach to the SRAM enables is not unchanged, as
+       the plan had said.
+     - moderate
+     - The specification counts the gate in the uncommon clock path, and
+       the stall copy to bank enable paths are timed again on the new
+       layouts.
+     - sign-off setup at SS and the stall endpoints of
+       ``scripts/endpoints.tcl`` on both 1.3 layouts, measured on the 1.3
+       layouts
+   * - P3
+     - At two lanes a bank's gate is open in 36 of the 64 cycles of a
+       visibility, so its Liberty power on the sustained run is about
+       2.2 mW, and about 2.0 mW for a bank that no drain sweep uses. With
+       1.0 mW added it comes to about 3.0 mW, with no margin over the 3 mW
+       that the drop target takes. The power estimate also took its gridding
+       and drain shares from different runs.
+     - moderate
+     - The estimates use the counters of release 1.2's sustained runs
+       (75.2% gridding at four lanes, 85.9% at two). The adder is 1.2 mW per
+       SRAM at two lanes and stays 0.7 mW at four. Each grid bank's Liberty
+       power plus the adder must be at least 3 mW, and the kernel table's at
+       least 1 mW.
+     - the project's SRAM power floor check in ``make signoff``, which reads
+       every bank and the table from the sustained run's instance report,
+       and sign-off's ir check on both 1.3 layouts, measured on the 1.3
+       layouts
+   * - P4
+     - The kit's 7.5-track libraries hold no multiplexer cell, and a spare
+       scan flop with every input tied is an unclocked register, which CI
+       fails as an unconstrained endpoint.
+     - moderate
+     - An AO22 with the group's inverter serves as a multiplexer. The spare
+       flop takes ``clk`` and sits in a scan chain with its D input tied.
+     - the floorplan check's count and spread of the spare groups,
+       sign-off's constraint checks (no unclocked register), and the scan
+       shift simulation through every chain, on both 1.3 layouts
+   * - P5
+     - With a gate's enable held at 1 the bank is clocked in every cycle, as
+       in release 1.2. Every data check passes, and an assertion that CE is
+       never high behind a closed gate cannot fire. The testbench is held as
+       it stands, so it gains no check.
+     - moderate
+     - A second assertion at each bank, in the lane's RTL: the gate is never
+       open more than four cycles without an access, the cycles between a
+       last read and its write-back. Stall and shift cycles do not count. It
+       runs in every bench run at both lane counts.
+     - sign-off's planted fault ``gate_held_open`` (the enable tied to 1),
+       seen failing on this assertion at both lane counts, and the mutant
+       draws at both lane counts
+
+The check also worked through cases that hold. A bank's clock costs
+3.79 mW at 1.41 GHz, and its leakage 0.13 mW. A drain of n layers uses 4 or
+8 of the 16 banks in each sweep, so 75% of the bank cycles are idle in a
+one-layer drain and 60% in a four-layer one. Under hazard holds of 0, 2 and
+4 cycles at four lanes every bank stays in use. At the two-lane slot switch
+the second slot's gates open with its first read in cycle 32 and close after
+its last write-back in cycle 68. Drains back to back, the post-reset clear
+and resets in mid-traffic keep a gate open wherever its CE can rise, since
+the enable registers and the CE registers reset on the same edge. Scan
+shift opens every gate through ``scan_en``. The enable register's path to
+its gate keeps about 370 ps of setup slack at SS against the gate's early
+clock. The first drain beat still leaves within 6 cycles, since the gates
+open during the five-cycle flush. Both frozen outlines hold the gates and
+the spare cells.

@@ -19,6 +19,15 @@ synthesize to about 34,700 cells (the plan estimated 52,000, later 34,000).
 They are built as a second macro, ``wsg_slice_lanes2``, which the section
 Two-lane slice describes. All other sections assume 4.
 
+Release 1.3 rebuilds both macros with a clock gate on each of the sixteen
+grid banks, to take out the power that idle banks burn, and with spare cells
+for later metal-only changes. The ports, pins, outline, constraints,
+latencies and throughput of each macro stay as released, and the testbench
+stays as it was at release 1.2. The four-lane top now carries release 1.1's
+PSLVERR gate in its RTL, as the two-lane top already did, so neither macro
+needs an ECO. *wsg_slice releases* says how the earlier releases are
+rebuilt from their own commits.
+
 What the ports and registers show is specified in *wsg_slice interface*. This
 document explains how the slice produces that behaviour and derives its
 floorplan, clocking and budgets. Time and power figures below are budgets
@@ -264,6 +273,61 @@ enables of the banks nearby. The drain unit does not take the stall. It
 starts on a pulse from the hazard unit when a drain event reaches P9, waits
 five cycles for the tail to flush, and keeps the stall up while it runs.
 
+Bank clock gates
+----------------
+
+The SRAM's Liberty charges every clock edge whether or not the macro is
+enabled (see Power plan), so from release 1.3 a grid bank is clocked only in
+the cycles in which it can be accessed. Each bank's wrapper
+(``wsg_sram_256x64`` with ``GATED`` = 1) holds an enable register
+``open_q`` and a ``wsg_clock_gate``, ``u_gate``, an ICGx2 whose test enable
+is ``scan_en``, and the gate clocks the macro. The kernel table keeps its own
+gate in the evaluator and uses the wrapper with ``GATED`` = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - where
+     - reset
+     - high in cycle c when
+   * - ``open_q``, one per grid bank
+     - the bank's wrapper, next to its gate
+     - 1
+     - the bank's CE can be high in cycle c
+   * - ``lane_open_q[3:0]``, one bit per slot
+     - ``wsg_drain``
+     - all ones
+     - the drain reads or clears the slot in cycle c+1
+
+Because ``open_q`` is high in every cycle in which CE can be high, the gate
+passes the edge at which the macro samples that CE. The lane computes the
+next value for each bank. It is 1 when the bank's pair is carried by one of
+these:
+
+- the kernel's broadcast into the lane (``lane_valid``), or the lane's
+  broadcast register while it holds the read (``bcast_valid_q``), which
+  opens the gate in the cycle of the read and keeps it open through a stall,
+- a tail stage from issue to sum (issued, partial, product and sum valid),
+  which keeps the gate open up to the write-back five cycles after each read.
+
+It is also 1 while the drain's window for the bank's slot is high.
+The drain unit decodes its own next state into ``lane_open_q``, so the
+window is high exactly one cycle ahead of each of the slot's read and clear
+commands. For example, a drain of one layer in slot 2 reads slot 2 in its
+first sweep and clears it in its second, so the four banks of slot 2 stay
+clocked for the 512 cycles of the drain, while the other twelve close as
+soon as the tail has flushed.
+
+The enable never takes the stall. A stall leaves an open gate open and only
+drops CE, as in earlier releases, so the stall register still reaches the
+seventeen SRAM enables in the next cycle and reaches no bank gate. Both
+enable registers reset to 1, so every gate is open in reset and for the
+post-reset clear, which starts right after it. The enable and CE registers
+reset on the same edge, so a reset in mid-traffic never leaves CE high
+behind a closed gate. Two assertions at each bank check the gates in every
+bench run (see Verification and sign-off).
+
 Broadcast
 ---------
 
@@ -507,9 +571,9 @@ and each gets a buffer by the port. The reset and data synchronizer flops
 stay out of the chains, and with the internal resets held inactive in
 ``scan_mode`` (see Resets), shift and capture never depend on the reset pins.
 Clock gates are ``wsg_clock_gate`` wrappers around an ICG cell whose test
-enable is ``scan_en``, so all gates are open during shift. The scan ports
-stand in the RTL with ``scan_out`` tied low until the flow stitches the chains
-after placement.
+enable is ``scan_en``, so all gates, the sixteen bank gates included, are
+open during shift. The scan ports stand in the RTL with ``scan_out`` tied
+low until the flow stitches the chains after placement.
 
 ASAP7's scan flop has only an inverting output, so a chain may invert between
 its input and output.
@@ -715,6 +779,54 @@ Here j is the lane, and x counts from the core's west edge. Banks 0 and 1 of
 a slot are in the north row and banks 2 and 3 in the south row, so the two
 banks that share a phase also share one end of the channel.
 
+From release 1.3 each bank's clock gate stands in the channel beside the
+bank's clock pin, with its enable register next to it, since the gate's
+clock arrives well ahead of the registers' (see Clock plan).
+
+Spare cells
+-----------
+
+A released macro needs spare cells for a later metal-only change, and the
+ECO of release 1.1 had none to use. From release 1.3 each layout places
+groups of seven cells, named so that an ECO script finds them by query:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+   * - ``spare_<G>_inv``
+     - inverter
+   * - ``spare_<G>_nand2``
+     - NAND2
+   * - ``spare_<G>_nor2``
+     - NOR2
+   * - ``spare_<G>_ao22``
+     - AO22, with the inverter a multiplexer, which the kit lacks
+   * - ``spare_<G>_buf``
+     - buffer
+   * - ``spare_<G>_flop``
+     - scan flop on ``clk`` in a scan chain, D tied
+   * - ``spare_<G>_tie``
+     - TIELO that ties the group's inputs
+
+Here G counts the groups from 0. The spare cells come to about 1% of the
+synthesized cells, about 490 at four lanes and 350 at two, so about 70 and
+50 groups. The flow configuration gives the count (``WSG_SPARE_GROUPS`` in
+``flow/config.mk`` and ``flow/lanes2.mk``). The groups are spread over the
+lane bands, the channels and the columns, so that a change anywhere finds a
+group a short wire away, for example every ``spare_*_nand2`` within 20 um
+of the net to be changed. Their outputs are open, and they are kept from
+optimization. A flop with every input tied would be an unclocked register,
+which CI fails as an unconstrained endpoint, so the spare flop takes
+``clk`` and sits in one of the ``clk`` chains with its D input tied.
+
+The spare cells count in the placed area and the utilization, not in the
+synthesized cells. A group takes about 0.8 um², so with the bank gates and
+their registers (about 10 um²) release 1.3 adds roughly 70 um² at four
+lanes and 50 um² at two, about 0.2 points of utilization at each frozen
+outline. These are estimates, and the 1.3 layouts give the measured area.
+
 Pins
 ----
 
@@ -798,8 +910,37 @@ limits above replace it, for the reasons given in SRAM hold at FF.
 
 Each head group has a ``wsg_clock_gate``, enabled by the group's stall
 copy and forced open in reset. The kernel table's clock has a separate gate,
-opened only for a read or an APB access. ``pclk`` gets a small tree in the
+opened only for a read or an APB access, and from release 1.3 each grid bank
+has one of its own (see Bank clock gates). ``pclk`` gets a small tree in the
 west column.
+
+Bank gates in the tree
+----------------------
+
+From release 1.3 the gate stands between the tree and the bank's clock pin.
+Its own delay into the 25 fF SRAM clock pin is about 45 to 80 ps at SS and
+23 to 40 ps at FF, depending on its size. Hung where the bank's clock was
+taken before, 15 to 25 ps ahead of the registers, it would put the SRAM pin
+20 to 66 ps behind its drivers at SS. Every bank input would then miss hold
+at FF, and the skew would reach about 100 ps. So the gate's clock input is
+taken off before the tree is built and hung afterwards on a branch that
+leads the registers by the SRAM lead plus the gate's own delay. For
+example, a gate of 60 ps at SS and a lead of 20 ps need a branch that
+arrives about 80 ps ahead of the registers that drive the bank.
+
+The lead is still measured at the SRAM pin, and the limits above stay as
+they are: at least 3 ps over the drivers at FF and at most 35 ps at SS,
+aimed at 15 to 25 ps, with 60 ps of skew over every ``clk`` sink, the SRAM
+clock pins included. The gate's clock arrives up to about 115 ps ahead of
+the registers (35 ps of lead and 80 ps of gate), so its enable register
+sits next to it in the channel, and the short path between them keeps
+about 365 ps of slack (see Timing budgets).
+
+The gate adds its delay to the part of the SRAM's clock path that its
+drivers do not share. The 5% OCV on that part moves the SRAM's capture edge
+by 2 to 4 ps at SS, so the paths from the stall copies to the bank enables
+lose that much. The stage has 455 ps against an estimated use of 220 ps,
+and the paths are timed again on each 1.3 layout.
 
 Power plan
 ==========
@@ -862,6 +1003,73 @@ share.
    * - VSS
      - 14.3 mV (2.28%)
      - 1.7 mV
+
+Gated bank clocks
+-----------------
+
+Release 1.2's sustained runs give the starting point, from the Liberty
+alone at SS: 98.3 mW at four lanes and 88.3 mW at two. A bank draws about
+4.0 mW of it (3.81 mW for its clock, 0.13 mW of leakage and a little for
+its pins), so the sixteen banks take about 63 mW at either lane count. From
+release 1.3 a bank's clock costs nothing in a cycle in which its gate is
+closed, and we estimate the saving from the slice's counters in those runs:
+75.2% of the cycles gridding and 24.7% draining at four lanes, 85.9% and
+14.1% at two.
+
+Banks idle in two places. A drain of n layers sweeps the 256 addresses
+n + 1 times, reading one layer and clearing the one before, so each sweep
+uses only 4 or 8 of the sixteen banks. That leaves 75% of the bank cycles
+idle in a one-layer drain and 60% in a four-layer one. A tile of the
+sustained run drains one layer at each of its four w steps and four at its
+close, so a bank idles for 4 x 512 x 0.75 + 1,280 x 0.6 = 2,304 cycles a
+tile, on average. Over six tiles that is 17% of the four-lane run's 81,721
+cycles and 9.7% of the two-lane run's 143,088. At four lanes every bank is
+used in every gridding cycle, so the drains and idle cycles are all that is
+gained. At two lanes a lane issues a slot only in its half of the 64 cycles.
+Bank 0 of slot 2j, for example, is read in the even cycles 0 to 30 and
+written back up to cycle 35, so its gate is open 36 cycles and closed 28, which is
+28/64 x 85.9% = 37.6% of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate, Liberty alone at SS
+     - ``wsg_slice``
+     - ``wsg_slice_lanes2``
+   * - share of the run with a bank's gate closed
+     - 17%
+     - 9.7% + 37.6% = 47.3%
+   * - saved in a bank, at 3.81 mW
+     - 0.65 mW
+     - 1.80 mW
+   * - a bank
+     - about 3.3 mW, at least about 3.0 mW
+     - about 2.2 mW, about 2.0 mW if no drain sweep uses it
+   * - the whole run, with under 1 mW for the gates and their registers
+     - about 88 mW
+     - about 60 mW
+   * - goal on the Liberty power of the sustained run
+     - at most 91 mW
+     - at most 68 mW
+
+A bank at four lanes cannot fall much below 3.0 mW, because it is clocked in
+every gridding cycle (0.752 x 3.81 + 0.13 = 3.0 mW). The goal is judged as
+sign-off's power of the sustained run at SS less the adder below on each of
+the 17 SRAMs (``power_mw`` - 17 x 0.7 and ``power_mw`` - 17 x 1.2). All of
+these rest on the macro's typical-only view and are estimates.
+
+The drop target takes at least 3 mW for each grid bank and 1 mW for the
+kernel table, and sign-off judges the drop with a fixed adder on every SRAM
+instance. At four lanes it stays 0.7 mW, which gives a bank about 4.0 mW
+and the table 0.59 + 0.7 = 1.3 mW. At two lanes it rises from 0.8 to
+1.2 mW, because a bank used by no drain sweep would otherwise come to
+about 2.8 mW. With 1.2 mW each bank has at least about 3.2 mW and the table
+0.39 + 1.2 = 1.6 mW. The table figures are those of release 1.2's sustained
+runs. The straps stay as they are, since no bank now takes more than the
+4 mW they were sized for. A project check reads each bank's and the table's
+Liberty power from the instance report of the sustained run in ``make
+signoff`` and fails if one of them, plus the adder, is under its 3 mW or
+1 mW.
 
 Timing budgets
 ==============
@@ -946,6 +1154,14 @@ Stage budgets
      - as the write register stage
      - 455
      - 220, as above with the enable gate
+   * - bank gate enable register to its gate (release 1.3)
+     - ICG enable setup 70, gate clock up to 115 early
+     - (709 - 21 - 10 - 70 - 115) / 1.05 - 105 = 364
+     - under 20, beside the gate
+   * - lane pipeline to a bank gate's enable register (release 1.3)
+     - reference stage
+     - 500
+     - 240, four gate levels and up to 80 um
    * - broadcast, evaluator to a lane's copy
      - reference stage
      - 500
@@ -1122,7 +1338,26 @@ address, or is a drain read cleared 256 cycles later. The testbench checks
 at the east port that each drain's first beat leaves three cycles after its
 first read at the bank pins. Both use only pins and ports, so they run on
 the netlists too. Each check was seen to fail on a copy with one extra
-register stage (sign-off's fault runs). The testbench runs on the project's model of the SRAM macro, which
+register stage (sign-off's fault runs).
+
+From release 1.3 each lane also checks every bank's clock gate in every run,
+at both lane counts:
+
+- CE is never high while the gate is closed, outside shift (``lane bank N:
+  CE high while its clock gate is closed``),
+- the gate is never open for more than 4 cycles in a row without an access,
+  which allows the four cycles between a last read and its write-back.
+  Cycles in reset, in a stall and in shift do not count (``lane bank N:
+  clock gate open N cycles without an access``).
+
+The first catches a gate that closes early, as the data and read-after-write
+checks do. The second catches a gate held open, which no data check can
+see, since the bank then runs as in release 1.2. Sign-off holds each to
+fail on a planted fault. In ``gate_closes_early`` the enable leaves out the
+sum stage, so the gate closes one cycle before the write-back, and in
+``gate_held_open`` the enable is tied to 1.
+
+The testbench runs on the project's model of the SRAM macro, which
 replaces a word on a write. The kit's model ORs the new word into the old
 one, so clears would not clear.
 
@@ -1153,22 +1388,26 @@ one, so clears would not clear.
      - both resets at minimum length around a core request, and ``rst_n`` just before an edge with a table write in flight
    * - ``test=registers``
      - register map, strobes, unmapped and read-only addresses, PSLVERR cases, core registers during a core reset, and the reset pins in ``scan_mode``
-   * - ``test=pslverr_reset`` (from release 1.1)
+   * - ``test=pslverr_reset`` (from release 1.1, on the extended copy of the bench from release 1.3)
      - ``presetn`` falling in each ``pclk`` cycle of a transfer that ends with PSLVERR, at six phases within the cycle and four of ``clk``, answered by the APB side during a core reset and by the core (a table write outside load mode); the edge at which the error is registered is observed at the pins
 
-Sign-off is the installed ``signoff`` command, configured in
-``signoff/wsg_slice.toml`` for release 1.0 and ``signoff/wsg_slice_eco.toml``
-for release 1.1. Both include the locked ``signoff/wsg_slice.limits.toml``
-and the shared ``signoff/wsg_slice.common.toml``. From release 1.1 the bench
-also holds PSLVERR to 0 in every ``pclk`` cycle where PREADY is 0, and
-release 1.1's runs come from the sources with the patches in ``eco/``. The workload run prints
+Sign-off is the installed ``signoff`` command. From release 1.3 it is
+configured in ``signoff/wsg_slice.toml`` for the four-lane slice, which
+includes the locked ``signoff/wsg_slice.limits.toml`` and the common
+``signoff/wsg_slice.common.toml``, and both slices are judged on the
+repository's own sources. The workload run prints
 ``FIGURE vis_interval_cycles X``, the cycles per gridded visibility outside
 stall and idle cycles, held to at most 32. The two-lane slice has its own
 configuration, ``signoff/wsg_slice_lanes2.toml``, with the locked
 ``signoff/wsg_slice_lanes2.limits.toml`` (at most 64 cycles a visibility),
-and runs the same bench with ``WSG_LANES2`` defined, on release 1.1's patched
-sources. At two lanes the bench holds the hazard stall counter and the
-model's hold sum to 0 in every run. In both slices the project's SRAM model
+and runs the same bench with ``WSG_LANES2`` defined. Release 1.1's
+configuration, ``signoff/wsg_slice_eco.toml``, and its patches left the
+repository with release 1.3, because the four-lane RTL now carries the
+PSLVERR gate itself (*wsg_slice releases*). The bench stays as it was at
+release 1.2, so ``test=pslverr_reset`` and the check that PSLVERR is 0 in
+every ``pclk`` cycle where PREADY is 0 run on a copy of the bench that
+``tests/pslverr/`` extends, at both lane counts. At two lanes the bench
+holds the hazard stall counter and the model's hold sum to 0 in every run. In both slices the project's SRAM model
 also fails a read of an address whose write-back from an earlier read is
 still owed, and ``tests/compare_lanes.sh`` runs the workload, drain, drop and
 registers runs at both lane counts from the same seed and fails unless the
@@ -1181,6 +1420,9 @@ scripts of the project check the rest:
   and routing layers of the placed design,
 - the SLVT share, at most 32% of cells,
 - clock skew over all ``clk`` sinks,
+- from release 1.3, the count and spread of the spare groups, each SRAM's
+  Liberty power plus the adder (see Power plan), and each macro's LEF
+  footprint and pins against those of its released LEF,
 - a scan shift simulation through all chains,
 - a short four-state simulation in which no control output is unknown after
   reset.
@@ -1232,10 +1474,11 @@ ports. Everything in the sections above holds for it unless this section
 says otherwise.
 
 The units take ``LANES`` = 2 or 4 and stop elaboration for any other value.
-At 4 they elaborate as before: the four-lane synthesis of today's RTL is,
-byte for byte, the netlist of release 1.0 (``make equiv-release``, which
-also proves it equal to the RTL), so make still rebuilds the released
-layouts.
+Up to release 1.2 they elaborated at 4 exactly as before, so that the
+four-lane synthesis was, byte for byte, the netlist of release 1.0. The bank
+gates of release 1.3 change the four-lane logic too, so both macros are
+laid out again at their frozen outlines, and the earlier layouts are
+rebuilt from their own release commits.
 
 Schedule
 --------
@@ -1402,17 +1645,28 @@ stripes, so the lead over the flops near the bank, which the four-lane step
 aims at, can differ from the lead over its own drivers by up to 18 ps. An
 extra step after the four-lane one (``flow/lanes2_cts_after.tcl``) measures
 each bank's lead over its drivers and retries the feed and buffer size of any
-bank outside 15 to 28 ps at SS.
+bank outside 15 to 28 ps at SS. From release 1.3 the bank gates are placed
+and fed as at four lanes (see Clock plan, Bank gates in the tree), and the
+lead is measured at the SRAM pin over the bank's own drivers in both
+stripes.
 
 Power
 -----
 
 A bank is accessed half as often, but the SRAM Liberty charges every clock
-edge whether or not the bank is enabled, and the bank clocks are not gated,
-so a bank still draws about 3.9 mW and the four-lane strap sizing is kept.
-The clock-gated table opens half as often, about 0.2 mW with its leakage.
-The sign-off adds 0.8 mW to every SRAM, so that the table takes at least the
-1 mW of the drop targets.
+edge whether or not the bank is enabled. Up to release 1.2 the bank clocks
+were not gated, so a bank still drew about 3.9 mW, the four-lane strap
+sizing was kept, and sign-off added 0.8 mW to every SRAM so that the
+clock-gated table took at least the 1 mW of the drop targets.
+
+From release 1.3 the bank gates take out much more here than at four lanes,
+since a bank is also idle in the half of each visibility that belongs to
+the other slot of its lane. Slot 2j's gates open with its first read in
+cycle 0 and close after its last write-back in cycle 36, and slot 2j+1's
+are open from cycle 32 to 68, so that each bank is clocked in 36 of the 64
+cycles. Power plan, section Gated bank clocks, derives the estimates: about
+2.2 mW a bank, about 60 mW for the sustained run from the Liberty alone
+against a goal of at most 68 mW, and an adder of 1.2 mW per SRAM.
 
 Released layout
 ---------------
