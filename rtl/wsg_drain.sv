@@ -18,6 +18,7 @@ module wsg_drain #(
 
   output logic [3:0]       lane_read_q,
   output logic [3:0]       lane_clear_q,
+  output logic [3:0]       lane_open_q,
   output logic [7:0]       bank_addr_q,
 
   input  logic [255:0]     beat_data,
@@ -58,6 +59,55 @@ module wsg_drain #(
   assign read_slot = base_q[1:0] + sweep_q[1:0];
   assign clear_slot = read_slot - 2'd1;
 
+  // Next state, also decoded a cycle early for the bank clock gates
+  logic       run_d;
+  logic       all_d;
+  logic [2:0] flush_d;
+  logic [2:0] sweep_d;
+  logic [7:0] addr_d;
+  logic [7:0] base_d;
+  logic [2:0] count_d;
+  logic       sweeping_d;
+  logic       read_d;
+  logic       clear_d;
+  logic [1:0] read_slot_d;
+  logic [1:0] clear_slot_d;
+
+  always_comb begin
+    run_d = run_q;
+    all_d = all_q;
+    flush_d = flush_q;
+    sweep_d = sweep_q;
+    count_d = count_q;
+    addr_d = addr_q;
+    base_d = base_q;
+    if (start) begin
+      run_d = 1'b1;
+      all_d = 1'b0;
+      flush_d = 3'd4;
+      sweep_d = 3'd0;
+      count_d = start_count;
+      addr_d = 8'd0;
+      base_d = start_base;
+    end else if (sweeping) begin
+      addr_d = addr_q + 8'd1;
+      if (addr_q == 8'hff) begin
+        sweep_d = sweep_q + 3'd1;
+      end
+      if (final_step) begin
+        run_d = 1'b0;
+      end
+    end else if (run_q) begin
+      flush_d = flush_q - 3'd1;
+    end
+  end
+
+  assign sweeping_d = run_d && (flush_d == 3'd0);
+  assign read_d = sweeping_d && (sweep_d < count_d);
+  assign clear_d = sweeping_d && (sweep_d != 3'd0);
+  assign read_slot_d = base_d[1:0] + sweep_d[1:0];
+  assign clear_slot_d = read_slot_d - 2'd1;
+
   // After reset the unit runs one clearing sweep over all banks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,25 +119,12 @@ module wsg_drain #(
       addr_q <= 8'd0;
       core_busy_q <= 1'b1;
     end else begin
-      if (start) begin
-        run_q <= 1'b1;
-        all_q <= 1'b0;
-        flush_q <= 3'd4;
-        sweep_q <= 3'd0;
-        count_q <= start_count;
-        addr_q <= 8'd0;
-      end else if (sweeping) begin
-        addr_q <= addr_q + 8'd1;
-        if (addr_q == 8'hff) begin
-          sweep_q <= sweep_q + 3'd1;
-        end
-        if (final_step) begin
-          run_q <= 1'b0;
-        end
-      end else if (run_q) begin
-        flush_q <= flush_q - 3'd1;
-      end
-
+      run_q <= run_d;
+      all_q <= all_d;
+      flush_q <= flush_d;
+      sweep_q <= sweep_d;
+      count_q <= count_d;
+      addr_q <= addr_d;
       if (final_step && all_q) begin
         core_busy_q <= 1'b0;
       end
@@ -95,9 +132,7 @@ module wsg_drain #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      base_q <= start_base;
-    end
+    base_q <= base_d;
   end
 
   assign drain_busy = run_q && !all_q;
@@ -112,6 +147,19 @@ module wsg_drain #(
       for (int slot = 0; slot < 4; slot++) begin
         lane_read_q[slot] <= read_now && (read_slot == 2'(slot));
         lane_clear_q[slot] <= clear_now && (all_q || (clear_slot == 2'(slot)));
+      end
+    end
+  end
+
+  // Bank clock windows, one cycle ahead of the commands. They open in reset,
+  // since the post-reset clear starts in the first cycle after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_open_q <= '1;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        lane_open_q[slot] <= (read_d && (read_slot_d == 2'(slot)))
+                          || (clear_d && (all_d || (clear_slot_d == 2'(slot))));
       end
     end
   end

@@ -375,12 +375,16 @@ module wsg_kernel #(
   );
 
   wsg_sram_256x64 u_table (
-    .clk   (table_clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_port_addr),
-    .wdata (table_wdata),
-    .rdata (table_port_rdata)
+    .clk       (table_clk),
+    .rst_n     (1'b1),
+    .scan_en   (1'b0),
+    .open_next (1'b1),
+    .gate_open (),
+    .ce        (table_ce),
+    .we        (table_we),
+    .addr      (table_port_addr),
+    .wdata     (table_wdata),
+    .rdata     (table_port_rdata)
   );
 
   // read data capture, one cycle after each read

@@ -40,6 +40,7 @@ module wsg_lane #(
 
   input  logic [SLOTS-1:0] drain_read,
   input  logic [SLOTS-1:0] drain_clear,
+  input  logic [SLOTS-1:0] drain_open,
   input  logic [7:0]   drain_addr,
 
   input  logic [255:0] beat_in,
@@ -99,6 +100,8 @@ module wsg_lane #(
   logic [BANKS-1:0][7:0]   bank_addr;
   logic [BANKS-1:0][63:0]  bank_wdata;
   logic [BANKS-1:0][63:0]  bank_rdata;
+  logic [BANKS-1:0]        bank_open_next;
+  logic [BANKS-1:0]        bank_gate_open;
   logic [BANKS-1:0]        read_last_q;
   logic [BANKS-1:0][63:0]  hold_q;
   logic [SLOTS-1:0]        drain_access;
@@ -317,78 +320,142 @@ module wsg_lane #(
     end
   end
 
-  wsg_sram_256x64 u_bank_0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
-    .rdata (bank_rdata[0])
+  // Bank clock gates. A bank's gate is open in every cycle in which its CE can
+  // be high: from the broadcast that leads to a read up to the write-back five
+  // cycles after it, and while the drain's window for its slot is open. The
+  // enable leaves the stall out, so a stalled bank stays clocked with CE low.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_open_next[b] = (lane_valid && (lane_pair == PAIR_BITS'(b / 2)))
+                       || (bcast_valid_q && (bcast_pair_q == PAIR_BITS'(b / 2)))
+                       || (issued_valid_q && (issued_pair_q == PAIR_BITS'(b / 2)))
+                       || (partial_valid_q && (partial_pair_q == PAIR_BITS'(b / 2)))
+                       || (product_valid_q && (product_pair_q == PAIR_BITS'(b / 2)))
+                       || (sum_valid_q && (sum_pair_q == PAIR_BITS'(b / 2)))
+                       || drain_open[b / 4];
+    end
+  end
+
+  wsg_sram_256x64 #(
+    .GATED (1'b1)
+  ) u_bank_0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .open_next (bank_open_next[0]),
+    .gate_open (bank_gate_open[0]),
+    .ce        (bank_ce[0]),
+    .we        (bank_we[0]),
+    .addr      (bank_addr[0]),
+    .wdata     (bank_wdata[0]),
+    .rdata     (bank_rdata[0])
   );
 
-  wsg_sram_256x64 u_bank_1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
-    .rdata (bank_rdata[1])
+  wsg_sram_256x64 #(
+    .GATED (1'b1)
+  ) u_bank_1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .open_next (bank_open_next[1]),
+    .gate_open (bank_gate_open[1]),
+    .ce        (bank_ce[1]),
+    .we        (bank_we[1]),
+    .addr      (bank_addr[1]),
+    .wdata     (bank_wdata[1]),
+    .rdata     (bank_rdata[1])
   );
 
-  wsg_sram_256x64 u_bank_2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2]),
-    .rdata (bank_rdata[2])
+  wsg_sram_256x64 #(
+    .GATED (1'b1)
+  ) u_bank_2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .open_next (bank_open_next[2]),
+    .gate_open (bank_gate_open[2]),
+    .ce        (bank_ce[2]),
+    .we        (bank_we[2]),
+    .addr      (bank_addr[2]),
+    .wdata     (bank_wdata[2]),
+    .rdata     (bank_rdata[2])
   );
 
-  wsg_sram_256x64 u_bank_3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3]),
-    .rdata (bank_rdata[3])
+  wsg_sram_256x64 #(
+    .GATED (1'b1)
+  ) u_bank_3 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .open_next (bank_open_next[3]),
+    .gate_open (bank_gate_open[3]),
+    .ce        (bank_ce[3]),
+    .we        (bank_we[3]),
+    .addr      (bank_addr[3]),
+    .wdata     (bank_wdata[3]),
+    .rdata     (bank_rdata[3])
   );
 
   // the second slot's banks
   if (SLOTS == 2) begin : g_second_slot
-    wsg_sram_256x64 u_bank_4 (
-      .clk   (clk),
-      .ce    (bank_ce[4]),
-      .we    (bank_we[4]),
-      .addr  (bank_addr[4]),
-      .wdata (bank_wdata[4]),
-      .rdata (bank_rdata[4])
+    wsg_sram_256x64 #(
+      .GATED (1'b1)
+    ) u_bank_4 (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .open_next (bank_open_next[4]),
+      .gate_open (bank_gate_open[4]),
+      .ce        (bank_ce[4]),
+      .we        (bank_we[4]),
+      .addr      (bank_addr[4]),
+      .wdata     (bank_wdata[4]),
+      .rdata     (bank_rdata[4])
     );
 
-    wsg_sram_256x64 u_bank_5 (
-      .clk   (clk),
-      .ce    (bank_ce[5]),
-      .we    (bank_we[5]),
-      .addr  (bank_addr[5]),
-      .wdata (bank_wdata[5]),
-      .rdata (bank_rdata[5])
+    wsg_sram_256x64 #(
+      .GATED (1'b1)
+    ) u_bank_5 (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .open_next (bank_open_next[5]),
+      .gate_open (bank_gate_open[5]),
+      .ce        (bank_ce[5]),
+      .we        (bank_we[5]),
+      .addr      (bank_addr[5]),
+      .wdata     (bank_wdata[5]),
+      .rdata     (bank_rdata[5])
     );
 
-    wsg_sram_256x64 u_bank_6 (
-      .clk   (clk),
-      .ce    (bank_ce[6]),
-      .we    (bank_we[6]),
-      .addr  (bank_addr[6]),
-      .wdata (bank_wdata[6]),
-      .rdata (bank_rdata[6])
+    wsg_sram_256x64 #(
+      .GATED (1'b1)
+    ) u_bank_6 (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .open_next (bank_open_next[6]),
+      .gate_open (bank_gate_open[6]),
+      .ce        (bank_ce[6]),
+      .we        (bank_we[6]),
+      .addr      (bank_addr[6]),
+      .wdata     (bank_wdata[6]),
+      .rdata     (bank_rdata[6])
     );
 
-    wsg_sram_256x64 u_bank_7 (
-      .clk   (clk),
-      .ce    (bank_ce[7]),
-      .we    (bank_we[7]),
-      .addr  (bank_addr[7]),
-      .wdata (bank_wdata[7]),
-      .rdata (bank_rdata[7])
+    wsg_sram_256x64 #(
+      .GATED (1'b1)
+    ) u_bank_7 (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .open_next (bank_open_next[7]),
+      .gate_open (bank_gate_open[7]),
+      .ce        (bank_ce[7]),
+      .we        (bank_we[7]),
+      .addr      (bank_addr[7]),
+      .wdata     (bank_wdata[7]),
+      .rdata     (bank_rdata[7])
     );
   end
 
@@ -462,6 +529,30 @@ module wsg_lane #(
     assert property (@(posedge clk) disable iff (!rst_n)
       $past(rst_n, 5) && write_valid_q[b] |-> (bank_addr[b] == $past(bank_addr[b], 5)))
       else $error("lane bank %0d: write-back to another address than its read", b);
+  end
+
+  // Bank clock gates: CE only with the gate open, and no gate open longer
+  // than the four cycles between a last read and its write-back without an
+  // access. Stall and shift cycles don't count.
+  localparam int GATE_MARGIN = 4;
+  int gate_idle [BANKS];
+
+  always @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      assert (1'b1) begin
+        if (!rst_n || !bank_gate_open[b] || bank_ce[b] || stall_q || scan_en) begin
+          gate_idle[b] = 0;
+        end else begin
+          gate_idle[b] = gate_idle[b] + 1;
+        end
+      end
+      if (rst_n && reset_done) begin
+        assert (!(bank_ce[b] && !bank_gate_open[b] && !scan_en))
+          else $error("lane bank %0d: CE high while its clock gate is closed", b);
+        assert (gate_idle[b] <= GATE_MARGIN)
+          else $error("lane bank %0d: clock gate open %0d cycles without an access", b, gate_idle[b]);
+      end
+    end
   end
 
 endmodule

@@ -109,6 +109,7 @@ module wsg_slice #(
   logic             core_busy;
   logic [3:0]       lane_read;
   logic [3:0]       lane_clear;
+  logic [3:0]       lane_open;
   logic [7:0]       drain_addr;
   logic [4:0][255:0] beat_chain;
 
@@ -298,6 +299,7 @@ module wsg_slice #(
     .lane_utap_b   (lane_utap_b),
     .drain_read    (lane_read[0]),
     .drain_clear   (lane_clear[0]),
+    .drain_open    (lane_open[0]),
     .drain_addr    (drain_addr),
     .beat_in       (beat_chain[0]),
     .beat_out      (beat_chain[1])
@@ -321,6 +323,7 @@ module wsg_slice #(
     .lane_utap_b   (lane_utap_b),
     .drain_read    (lane_read[1]),
     .drain_clear   (lane_clear[1]),
+    .drain_open    (lane_open[1]),
     .drain_addr    (drain_addr),
     .beat_in       (beat_chain[1]),
     .beat_out      (beat_chain[2])
@@ -344,6 +347,7 @@ module wsg_slice #(
     .lane_utap_b   (lane_utap_b),
     .drain_read    (lane_read[2]),
     .drain_clear   (lane_clear[2]),
+    .drain_open    (lane_open[2]),
     .drain_addr    (drain_addr),
     .beat_in       (beat_chain[2]),
     .beat_out      (beat_chain[3])
@@ -367,6 +371,7 @@ module wsg_slice #(
     .lane_utap_b   (lane_utap_b),
     .drain_read    (lane_read[3]),
     .drain_clear   (lane_clear[3]),
+    .drain_open    (lane_open[3]),
     .drain_addr    (drain_addr),
     .beat_in       (beat_chain[3]),
     .beat_out      (beat_chain[4])
@@ -385,6 +390,7 @@ module wsg_slice #(
     .core_busy_q   (core_busy),
     .lane_read_q   (lane_read),
     .lane_clear_q  (lane_clear),
+    .lane_open_q   (lane_open),
     .bank_addr_q   (drain_addr),
     .beat_data     (beat_chain[4]),
     .m_drain_valid (m_drain_valid),
@@ -460,6 +466,8 @@ module wsg_slice #(
   );
 
   // APB slave
+  logic apb_pslverr_q;
+
   wsg_apb u_apb (
     .pclk        (pclk),
     .prst_n      (apb_rst_n),
@@ -472,7 +480,7 @@ module wsg_slice #(
     .apb_pprot   (apb_pprot),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
+    .apb_pslverr (apb_pslverr_q),
     .req_start   (req_start),
     .req_op      (req_op),
     .req_addr    (req_addr),
@@ -485,6 +493,10 @@ module wsg_slice #(
     .load_active (status_sync[1]),
     .dropped     (status_sync[2])
   );
+
+  // PSLVERR falls with the synchronized APB reset, as PREADY does, so that
+  // it is never 1 while PREADY is 0
+  assign apb_pslverr = apb_pslverr_q && apb_rst_n;
 
   // scan chains are stitched by the flow
   assign scan_out = '0;

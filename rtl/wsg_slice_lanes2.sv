@@ -105,6 +105,7 @@ module wsg_slice_lanes2 (
   logic             core_busy;
   logic [3:0]       lane_read;
   logic [3:0]       lane_clear;
+  logic [3:0]       lane_open;
   logic [7:0]       drain_addr;
   logic [2:0][255:0] beat_chain;
 
@@ -297,6 +298,7 @@ module wsg_slice_lanes2 (
     .lane_utap_b   (lane_utap_b),
     .drain_read    (lane_read[1:0]),
     .drain_clear   (lane_clear[1:0]),
+    .drain_open    (lane_open[1:0]),
     .drain_addr    (drain_addr),
     .beat_in       (beat_chain[0]),
     .beat_out      (beat_chain[1])
@@ -322,6 +324,7 @@ module wsg_slice_lanes2 (
     .lane_utap_b   (lane_utap_b),
     .drain_read    (lane_read[3:2]),
     .drain_clear   (lane_clear[3:2]),
+    .drain_open    (lane_open[3:2]),
     .drain_addr    (drain_addr),
     .beat_in       (beat_chain[1]),
     .beat_out      (beat_chain[2])
@@ -340,6 +343,7 @@ module wsg_slice_lanes2 (
     .core_busy_q   (core_busy),
     .lane_read_q   (lane_read),
     .lane_clear_q  (lane_clear),
+    .lane_open_q   (lane_open),
     .bank_addr_q   (drain_addr),
     .beat_data     (beat_chain[2]),
     .m_drain_valid (m_drain_valid),
