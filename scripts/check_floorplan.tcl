@@ -713,7 +713,7 @@ if {$two_lanes && $table ne ""} {
   foreach lane [lsort -integer [array names lanes]] {
     set west_stripe [expr {$lane * $slots_per_lane}]
     set east_stripe [expr {$west_stripe + $slots_per_lane - 1}]
-    lassign [unit_registers [list "^u_lane_$lane\\.(?!($field_pattern)\\\[)"] \
+    lassign [unit_registers [list "^u_lane_$lane\\.(?!($field_pattern)\\\[)(?!.*\\.g_gate\\.)"] \
       [format {expr {[within $x %f %f] && [within $y %f %f]}} \
         $stripe_west($west_stripe) $stripe_east($east_stripe) $band_y0 $band_y1]] total outside
     result [expr {$total > 0 && [llength $outside] == 0}] lane_band \
@@ -1017,6 +1017,42 @@ foreach {region test} $regions {
   result [expr {[llength $members] > 0}] spare_spread \
     "$region: [llength $members] groups [lrange $members 0 7]"
 }
+
+# Bank clock gates
+# Each grid bank's gate stands beside its SRAM's clock pin, and the gate's
+# enable register beside the gate, since the gate's clock runs ahead of the
+# registers'. Both count from the cells' centres.
+set gate_reach 10.0
+set gates 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *.g_gate.open_q* $name]} {
+    set enable_of([string range $name 0 [expr {[string first .g_gate. $name] - 1}]]) $inst
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_bank_* $name]} {
+    continue
+  }
+  incr gates
+  set prefix [string range $name 0 [expr {[string first .g_gate. $name] - 1}]]
+  set ram [$block findInst $prefix.u_ram]
+  if {$ram eq "NULL" || ![info exists enable_of($prefix)]} {
+    result 0 bank_gate "$name: no SRAM or enable register of its own"
+    continue
+  }
+  lassign [[$ram findITerm clk] getAvgXY] found pin_x pin_y
+  lassign [centre_of $inst] gate_x gate_y
+  lassign [centre_of $enable_of($prefix)] enable_x enable_y
+  set to_pin [expr {abs($gate_x - [um $pin_x]) + abs($gate_y - [um $pin_y])}]
+  set to_enable [expr {abs($gate_x - $enable_x) + abs($gate_y - $enable_y)}]
+  result [expr {$to_pin <= $gate_reach && $to_enable <= $gate_reach}] bank_gate \
+    [format "%s: %.1f um from its SRAM's clock pin, enable register %.1f um away (at most %.0f)" \
+      $prefix $to_pin $to_enable $gate_reach]
+}
+result [expr {$gates == 4 * $slots_per_lane * [array size lanes]}] bank_gates \
+  "$gates grid bank clock gates"
 
 puts "floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
