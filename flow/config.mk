@@ -48,6 +48,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/place.tcl
+# spare groups of seven cells, about 1% of the cell count
+export WSG_SPARE_GROUPS = 72
 
 # Clock tree
 # Registers may spread by about 35 ps, so that every clk sink, the SRAMs

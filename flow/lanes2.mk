@@ -22,6 +22,8 @@ export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/lanes2_pins.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_place.tcl
+# spare groups of seven cells, about 1% of the cell count
+export WSG_SPARE_GROUPS = 60
 
 # Clock tree
 export PRE_CTS_TCL = $(WSG_ROOT)/flow/lanes2_cts_before.tcl
