@@ -811,10 +811,12 @@ groups of seven cells, named so that an ECO script finds them by query:
      - TIELO that ties the group's inputs
 
 Here G counts the groups from 0. The spare cells come to about 1% of the
-synthesized cells, about 490 at four lanes and 350 at two, so about 70 and
-50 groups. The flow configuration gives the count (``WSG_SPARE_GROUPS`` in
-``flow/config.mk`` and ``flow/lanes2.mk``). The groups are spread over the
-lane bands, the channels and the columns, so that a change anywhere finds a
+cells: 72 groups (504 cells) at four lanes and 60 groups (420 cells) at
+two. The flow configuration gives the count (``WSG_SPARE_GROUPS`` in
+``flow/config.mk`` and ``flow/lanes2.mk``). They are created after global
+placement at the free points of a 6 um grid over the core (3 um clear of
+every SRAM), each group at the point farthest from those already taken, so
+they spread over the lane bands, the channels and the columns, so that a change anywhere finds a
 group a short wire away, for example every ``spare_*_nand2`` within 20 um
 of the net to be changed. Their outputs are open, and they are kept from
 optimization. A flop with every input tied would be an unclocked register,
@@ -918,15 +920,26 @@ Bank gates in the tree
 ----------------------
 
 From release 1.3 the gate stands between the tree and the bank's clock pin.
-Its own delay into the 25 fF SRAM clock pin is about 45 to 80 ps at SS and
-23 to 40 ps at FF, depending on its size. Hung where the bank's clock was
-taken before, 15 to 25 ps ahead of the registers, it would put the SRAM pin
-20 to 66 ps behind its drivers at SS. Every bank input would then miss hold
-at FF, and the skew would reach about 100 ps. So the gate's clock input is
-taken off before the tree is built and hung afterwards on a branch that
-leads the registers by the SRAM lead plus the gate's own delay. For
-example, a gate of 60 ps at SS and a lead of 20 ps need a branch that
-arrives about 80 ps ahead of the registers that drive the bank.
+The plan's estimate of its own delay into the 25 fF SRAM clock pin was 45
+to 80 ps at SS. Hung where the bank's clock was taken before, 15 to 25 ps
+ahead of the registers, it would put the SRAM pin 20 to 66 ps behind its
+drivers at SS. Every bank input would then miss hold at FF, and the skew
+would reach about 100 ps. So the gate's clock input is taken off before
+the tree is built and hung afterwards on a branch that leads the registers
+by the SRAM lead plus the gate's own delay.
+
+On the first 1.3 clock tree the ICGx2 alone into the SRAM pin took about
+105 ps at SS, and no branch of the tree arrived early enough near the far
+banks. The gate therefore drives the SRAM through a buffer beside the pin
+(``sram_gated_buffer_<n>``), which brings gate and buffer to about 65 ps at
+SS. The clock tree stage then chooses, for each bank, the tree net that
+feeds the gate (the input net of the leaf buffer nearest the bank or a
+net up to three levels above it), whether a buffer
+(``sram_clock_buffer_<n>``) stands between that net and the gate or the
+gate hangs on the net itself, and the sizes of both buffers. It first aims
+the SRAM pin 20 ps ahead of the registers within 40 um, then, for each bank
+whose lead over its own drivers lies outside 15 to 28 ps at SS, 22 ps
+ahead of those drivers. The buffers are kept from later repair.
 
 The lead is still measured at the SRAM pin, and the limits above stay as
 they are: at least 3 ps over the drivers at FF and at most 35 ps at SS,
