@@ -289,6 +289,30 @@ foreach scene $scenes {
 }
 puts ""
 
+# Bank clock gates
+# A grid bank's clock passes its gate and the buffer behind it. The delay
+# from the gate's clock pin to the SRAM's, late arrivals, is reported beside
+# the lead at each corner.
+foreach scene $scenes {
+  puts "$scene, ps: delay from each bank's gate clock pin to its SRAM clock pin, and the SRAM's lead"
+  foreach sram $srams {
+    set gate [get_pins -quiet [string map {.u_ram .g_gate.u_gate.u_icg} $sram]/CLK]
+    if {[llength $gate] == 0} {
+      continue
+    }
+    set gate_arrival [clock_arrival $gate $scene]
+    set ram_arrival [clock_arrival [get_pins $sram/clk] $scene]
+    set entry $figures($sram,$scene)
+    if {$gate_arrival eq "" || $ram_arrival eq "" || [llength [dict get $entry missing]]} {
+      puts [format "%-4s %-22s %s %s: no arrival at the gate or the SRAM" INFO bank_gate $scene $sram]
+      continue
+    }
+    puts [format "%-4s %-22s %s %-40s gate to SRAM %6.1f  lead %6.1f" INFO bank_gate $scene $sram \
+      [expr {[lindex $ram_arrival 1] - [lindex $gate_arrival 1]}] [dict get $entry lead]]
+  }
+}
+puts ""
+
 # Worst paths behind the margins
 foreach scene $scenes {
   foreach margin {hold_in setup_in hold_read setup_read} {

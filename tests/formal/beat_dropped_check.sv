@@ -86,7 +86,11 @@ module wsg_beat_dropped_check (
 
 endmodule
 
+`ifdef FOUR_LANES
+bind wsg_slice wsg_beat_dropped_check u_beat_dropped_check (
+`else
 bind wsg_slice_lanes2 wsg_beat_dropped_check u_beat_dropped_check (
+`endif
   .clk               (clk),
   .rst_n             (rst_n),
   .scan_mode         (scan_mode),
