@@ -352,11 +352,18 @@ their ``+test`` argument (specification, section Verification and sign-off).
        registered, which APB protocol checkers flag. The bench had exempted
        the APB reset, although ``test=both_reset`` already met the cycle.
      - major
-     - Release 1.1 ands PSLVERR with the synchronized APB reset, made as an
-       ECO of one OR2 on the routed 1.0 layout (``eco/``). The bench holds
-       PSLVERR to 0 whenever PREADY is 0, in every cycle.
-     - ``test=pslverr_reset``, sign-off of ``signoff/wsg_slice_eco.toml``,
-       ``runs/eco-pslverr.rst``
+     - Release 1.1 ands PSLVERR with the synchronized APB reset. At releases
+       1.1 and 1.2 this was an ECO of one OR2 on the routed 1.0 layout, with
+       the RTL and bench changes as patches. From release 1.3 the gate is in
+       the RTL of both tops, and a copy of the bench extended by
+       ``tests/pslverr/`` holds PSLVERR to 0 whenever PREADY is 0, in every
+       cycle.
+     - At releases 1.1 and 1.2, sign-off of the ECO configuration with its
+       planted fault of the 1.0 RTL (``runs/eco-pslverr.rst``,
+       ``runs/signoff-release-1.1.rst``, ``runs/signoff-release-1.2.rst``).
+       Now ``test=pslverr_reset`` on that copy at both lane counts in CI,
+       which fails on a four-lane top without the gate, and the APB unit
+       bench
    * - R34
      - The run records gave the slack but no timing path, so a reader could
        not see what limits the clock without a rebuild.
@@ -445,13 +452,19 @@ D4 and D5 come from the closure of its frozen layout.
        synthesis, so that make no longer rebuilds the shipped 1.0 DEF and
        1.1 layout.
      - moderate
-     - The units take LANES = 2 or 4 and elaborate at 4 exactly as before;
-       the two-lane top is a file of its own with release 1.1's PSLVERR
-       gate, checked on the patched sources as release 1.1 is.
-     - ``make equiv-release`` (release 1.0's synthesis byte for byte equal
-       to today's four-lane synthesis, and EQUIVALENT to today's RTL), the
-       1.0 DEF hash and both four-lane configurations passing with their
-       record unchanged (run ``signoff-both-macros``, ``runs/signoff-both-macros.rst``)
+     - The units take LANES = 2 or 4, and up to release 1.2 they elaborated
+       at 4 exactly as before. The two-lane top is a file of its own with
+       release 1.1's PSLVERR gate. From release 1.3 the bank gates change
+       the four-lane logic too, and each earlier release is rebuilt from its
+       own commit (*wsg_slice releases*).
+     - At release 1.2, the check that release 1.0's synthesis was byte for
+       byte the four-lane synthesis of the day and equivalent to its RTL
+       (last in ``runs/reset-random-start.rst``), the 1.0 DEF hash, and both
+       four-lane configurations passing with their record unchanged
+       (``runs/signoff-both-macros.rst``, ``runs/signoff-release-1.2.rst``).
+       Now sign-off of both macros from
+       the same units, and ``tests/compare_lanes.sh``, which fails unless
+       both lane counts send the same drain beats
    * - D4
      - The placement regions cover the band and reach the pin edges, and
        the flow buffers the ports after they exist, so the APB, reset and

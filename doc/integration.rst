@@ -11,13 +11,14 @@ behind it in *wsg_slice specification*.
 Views
 =====
 
-The slice ships as release 1.1, the layout of release 1.0 with one gate
-added by an ECO (see *Changes from release 1.0* below). ``make eco-views``
-builds every view of it into ``build/flow/base/views-eco/``, and
-``make views`` builds those of 1.0 into ``build/flow/base/views/``. The LEF
-and the two Liberty models of 1.1 are also committed under ``views/``, and
-sign-off checks that they equal the ones that make builds. The GDS,
-netlist, SPEF and SDC are built only.
+The repository builds release 1.3 of both macros (see Release 1.3 below).
+``make views`` builds every view of ``wsg_slice`` into
+``build/flow/base/views/``, and ``make lanes2-views`` those of
+``wsg_slice_lanes2`` into ``build/flow/lanes2/views/``. The LEF and the two
+Liberty models of each are also committed under ``views/``, and sign-off
+checks that they equal the ones that make builds. The GDS, netlist, SPEF and
+SDC are built only. Releases 1.1 and 1.2 are no longer built here.
+*wsg_slice releases* says how each is rebuilt from its own commit.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +77,8 @@ late arrival is used for ``-max`` delays and the early one for ``-min``
 delays, both with the 5% OCV derates. The header of each file names its
 reference registers and their arrivals. The arrivals change with the
 corner, so each mode has one file for each corner, and each file goes with
-the Liberty model of the same corner. On the layout of commit 7865905 the
-arrivals are:
+the Liberty model of the same corner. On the layout of commit 7865905, that
+of releases 1.0 and 1.1, the arrivals were:
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +108,9 @@ arrivals are:
      - 48.94 ps
      - 41.10 ps
 
-For example, the 320 ps input budget of ``s_axis_tvalid`` reads
-``set_input_delay 545.7521 -max`` in ``wsg_slice_func_ss.sdc``, and the
-320 ps output budget of ``s_axis_tready`` reads ``set_output_delay 94.2479
+For example, on that layout the 320 ps input budget of ``s_axis_tvalid``
+read ``set_input_delay 545.7521 -max`` in ``wsg_slice_func_ss.sdc``, and the
+320 ps output budget of ``s_axis_tready`` read ``set_output_delay 94.2479
 -max``. The driving cells and loads are the slice's own (a
 ``BUFx4_ASAP7_75t_R`` on every input, 3 fF on each output and 6 fF on the
 drain outputs). When the netlist and SPEF are timed flat with a plain file,
@@ -186,11 +187,12 @@ netlist or subtract these figures from their slack.
 Changes from release 1.0
 ------------------------
 
-Release 1.1 gates ``apb_pslverr`` with the synchronized APB reset, so that
-PSLVERR is never 1 while PREADY is 0. The ECO adds one OR2 next to the pin
-and reroutes three nets, so only the APB output arcs moved. The LEF is the
-same file as at 1.0. Between the Liberty models of the two releases, with
-the first table entry of each arc:
+Release 1.1 gated ``apb_pslverr`` with the synchronized APB reset, so that
+PSLVERR is never 1 while PREADY is 0. It was made as an ECO on the 1.0
+layout, which added one OR2 next to the pin and rerouted three nets, so only
+the APB output arcs moved. The LEF is the same file as at 1.0. Between the
+Liberty models of the two releases, with the first table entry of each
+arc:
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +218,14 @@ the first table entry of each arc:
      - 
      - 
 
-The PSLVERR arc now runs from the reset synchronizer through the gate, and
-PREADY's reset net drives one more pin. No other arc moved by more than
+At 1.1 the PSLVERR arc runs from the reset synchronizer through the gate,
+and PREADY's reset net drives one more pin. No other arc moved by more than
 0.5 ps, and the area grew by 0.087 um2 (20,020.818 um2). With the 4 ns
-output budget of the APB outputs at a 10 ns ``pclk``, ``apb_pslverr`` keeps
+output budget of the APB outputs at a 10 ns ``pclk``, ``apb_pslverr`` kept
 5.68 ns of setup slack at SS in ``func`` (5.81 ns at 1.0), and its hold
-slack at FF grew from 56.6 to 68.4 ps (run ``signoff-record-1.1``).
+slack at FF grew from 56.6 to 68.4 ps (run ``signoff-record-1.1``). From
+release 1.3 the gate is part of the four-lane RTL, and the layout is built
+anew (see Release 1.3).
 
 Simulation models
 =================
@@ -367,15 +371,15 @@ Power and static drop
 =====================
 
 The slice has its supply pins on M9. The chip must connect its grid to all
-of the slice's M9 straps, because sign-off feeds the slice over all of
-them. In run signoff-record the static drop at SS, from those straps down
-to every cell and SRAM pin, was 0.88% on ``VDD`` (5.55 mV) and 0.91% on
-``VSS`` (5.74 mV). It takes the sustained run's activity and adds 0.7 mW to
-each SRAM, so that every grid bank draws at least 3 mW and the kernel table
-at least 1 mW. Drops in a hierarchy add. To keep within 3% per rail, the
-chip's grid may therefore take at most 2.12% of the supply on ``VDD``
-(13.4 mV at 0.63 V) and 2.09% on ``VSS`` (13.2 mV), from its bumps to the
-slice's M9 straps.
+of the slice's M9 straps, because sign-off feeds the slice over all of them.
+In run signoff-record, on the layout of releases 1.0 and 1.1, the static
+drop at SS, from those straps down to every cell and SRAM pin, was 0.88% on
+``VDD`` (5.55 mV) and 0.91% on ``VSS`` (5.74 mV). It takes the sustained
+run's activity and adds 0.7 mW to each SRAM, so that every grid bank draws
+at least 3 mW and the kernel table at least 1 mW. Drops in a hierarchy add.
+To keep within 3% per rail, the chip's grid may therefore take at most 2.12%
+of the supply on ``VDD`` (13.4 mV at 0.63 V) and 2.09% on ``VSS`` (13.2 mV),
+from its bumps to the slice's M9 straps.
 
 The SRAM macro has only a typical view. Sign-off times the SRAMs at SS and
 FF from that view with a 10% derate, and takes their power from it. The
@@ -402,7 +406,7 @@ Two-lane slice
 ``wsg_slice_lanes2`` is the second macro, for chips that need half the
 gridding rate in less area. It has the same port names, widths and order,
 the same clocks, modes, resets and scan ports, the same port budgets and
-drain format, and release 1.1's PSLVERR behaviour, so everything above holds
+drain format, and the same PSLVERR behaviour, so everything above holds
 for it except what this section gives. Its behaviour at the ports is in
 *wsg_slice interface*, section Two-lane slice.
 
@@ -410,8 +414,8 @@ for it except what this section gives. Its behaviour at the ports is in
    :header-rows: 1
 
    * - item
-     - ``wsg_slice`` (release 1.1)
-     - ``wsg_slice_lanes2`` (release 1.2)
+     - ``wsg_slice``
+     - ``wsg_slice_lanes2``
    * - cycles a visibility, outside stalls
      - 32
      - 64
@@ -426,7 +430,7 @@ for it except what this section gives. Its behaviour at the ports is in
      - ``wsg_slice_lanes2.lef``, ``wsg_slice_lanes2_ss.lib``,
        ``wsg_slice_lanes2_ff.lib``
    * - make target for all views
-     - ``make eco-views``
+     - ``make views`` (into ``build/flow/base/views/``)
      - ``make lanes2-views`` (into ``build/flow/lanes2/views/``)
 
 Software tells the two apart by the ID register's low byte, the lane count.
@@ -469,7 +473,148 @@ so the sorter's west pins meet them on M6 there. Each input's first buffer
 sits at its pin, east of the table for those 99 pins, which keeps the
 Liberty models within 2.2 ps of the block's own timing at both corners.
 The hand-off SDC files carry the two-lane slice's own clock arrivals in
-their headers, for example 227.75 ps (late) and 193.03 ps (early) at SS at
-the ``clk`` reference register. The chip's tree balances to those arrivals
-as for the four-lane slice. Its measured power, drop, latency and port
-slack are in the README.
+their headers, at release 1.2 for example 227.75 ps (late) and 193.03 ps
+(early) at SS at the ``clk`` reference register. The chip's tree balances
+to those arrivals as for the four-lane slice. Its measured power, drop,
+latency and port slack are in the README.
+
+Release 1.3
+===========
+
+Release 1.3 of both macros clocks each of the sixteen grid banks through a
+clock gate of its own, which is open only in the cycles in which the bank
+can be accessed, to take out the power that idle banks burned. Each layout
+also holds spare cells for later metal-only changes. The four-lane slice now
+carries release 1.1's PSLVERR gate in its RTL, as the two-lane slice already
+did, so neither macro is built with an ECO. In both netlists
+``apb_pslverr`` is the registered PSLVERR ANDed with the synchronized APB
+reset, and the pin behaves as at releases 1.1 and 1.2.
+
+Footprint and pins
+------------------
+
+The LEF footprint (SIZE) and every pin, with its layers and rectangles, are
+those of release 1.1 for ``wsg_slice`` and release 1.2 for
+``wsg_slice_lanes2``. The project's check ``lef_footprint``, which
+``make signoff`` and ``make release`` run, holds each built LEF to the
+released one kept in ``views/released/``. It compares the macro name, SIZE,
+the pin set, each pin's direction and use, and each port's layers and
+rectangles, the ``VDD`` and ``VSS`` straps included, exact to the file's
+digits. Obstructions are not compared. A chip floorplan made for 1.1 or 1.2
+therefore takes 1.3 without change, the connections to the M9 straps
+included.
+
+The clocks, modes, constraints, port budgets, latencies and throughput are
+unchanged, and so are the resets, the scan ports and the registers, the
+value of the ID register included.
+
+Port timing and power
+---------------------
+
+Both layouts are built anew, so the port timing in the Liberty models and
+the power move. The clock tree is built again with the bank gates on early
+branches, each driving its SRAM's clock pin through a buffer beside the pin
+(``sram_gated_buffer_<n>``), and the clock arrivals at the port registers
+change with it. The 1.3 hand-off SDC files give the new reference
+arrivals in their headers and must be used with the 1.3 Liberty models.
+
+The table compares the SS models by the first table entry of each arc (the
+smallest transition and load) and the larger of rise and fall. The two
+worst-case rows cover the stream and drain ports on ``clk``.
+The power is sign-off's figure on the sustained run at SS, with the margin
+that sign-off adds to each SRAM and, in parentheses, from the Liberty alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``wsg_slice`` 1.1
+     - ``wsg_slice`` 1.3
+     - ``wsg_slice_lanes2`` 1.2
+     - ``wsg_slice_lanes2`` 1.3
+   * - ``pclk`` to ``apb_pslverr``, rise / fall
+     - 335.7 / 336.5 ps
+     - (see run signoff-record-1.3)
+     - 468.9 / 480.8 ps
+     - (see run signoff-record-1.3)
+   * - worst input setup
+     - 81.1 ps (``s_axis_tvalid``)
+     - (see run signoff-record-1.3)
+     - 95.7 ps (``s_axis_tvalid``)
+     - (see run signoff-record-1.3)
+   * - worst output clock-to-Q
+     - 338.7 ps (``m_drain_data[123]``)
+     - (see run signoff-record-1.3)
+     - 383.1 ps (``s_axis_tready``)
+     - (see run signoff-record-1.3)
+   * - power on the sustained run (sign-off, SS)
+     - 110.2 mW (98.3 mW)
+     - (see run signoff-record-1.3)
+     - 101.9 mW (88.3 mW)
+     - (see run signoff-record-1.3)
+
+The 1.1 and 1.2 figures come from the Liberty models in ``views/`` at
+release 1.2 and from run ``signoff-record-1.2``, whose testbench 1.3 keeps.
+Sign-off still adds 0.7 mW to each SRAM at four lanes, and at two lanes
+it adds 1.2 mW from release 1.3 (0.8 mW at 1.2), so that a gated bank still
+counts at least 3 mW for the static drop. The two releases therefore
+compare best on the Liberty figures. Like every power figure here, these
+rest on the SRAM's typical view and are estimates. The static drop is
+measured again on each 1.3 layout, and the chip's share of the 3% (section
+Power and static drop) follows from that run.
+
+In the netlist each bank's gate is ``u_lane_N.u_bank_B.g_gate.u_gate.u_icg``
+(an ICGx2 whose test enable is ``scan_en``), with its enable register
+``u_lane_N.u_bank_B.g_gate.open_q``. At two lanes banks 4 to 7 of a lane
+stand under ``g_second_slot`` (``u_lane_N.g_second_slot.u_bank_B``). In
+shift ``scan_en`` opens every gate. As before, scan shift clocks every SRAM,
+and the kernel table must be loaded again after a scan test.
+
+Spare cells
+-----------
+
+The flow places groups of spare cells in each 1.3 layout, seven cells to a
+group, named by the group's number G (from 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - connections
+   * - ``spare_<G>_inv``
+     - ``INVx1_ASAP7_75t_R``
+     - input tied low, output open
+   * - ``spare_<G>_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - inputs tied low, output open
+   * - ``spare_<G>_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - inputs tied low, output open
+   * - ``spare_<G>_ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - inputs tied low, output open
+   * - ``spare_<G>_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - input tied low, output open
+   * - ``spare_<G>_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - clock on ``clk``, scan enable on ``scan_en``, D tied low, in a
+       ``clk`` scan chain
+   * - ``spare_<G>_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives the group's tie net ``spare_<G>_low``
+
+``wsg_slice`` has 72 groups (504 cells) and ``wsg_slice_lanes2`` 60 groups
+(420 cells), spread over the lane bands, the channels and the columns. An
+ECO script finds a kind of cell by the name pattern ``spare_*_<kind>`` (for
+example ``spare_*_nand2`` for every spare NAND2) and takes the group
+nearest the net to be changed. It then moves the cell's inputs from the tie
+net to their new signals and connects its output. A multiplexer, which the
+kit lacks, is made from the AO22 and the inverter of one group. Every cell
+but the flop is kept from optimization.
+
+The spare flop takes ``clk`` and sits in one of the ``clk`` scan chains with
+its D input tied, because a flop with every input tied would be an
+unclocked register. The ``clk`` chains hold the spare flops as well, and
+their lengths come from the stitched netlist as before.

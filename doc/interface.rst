@@ -140,7 +140,7 @@ Ports
 
 Every data port is registered at the boundary. ``s_axis_tready`` is its
 register ANDed with the core domain's internal reset, and ``apb_pready``
-likewise in the ``pclk`` domain.
+and ``apb_pslverr`` likewise in the ``pclk`` domain.
 
 West stream
 ===========
@@ -381,9 +381,9 @@ APB registers
 
 Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. PSLVERR
 is 1 only together with PREADY, in every cycle, an APB reset included.
-Release 1.0 differs in one cycle: where ``presetn`` takes effect in the
-cycle in which a transfer's error is registered, its PSLVERR stays 1 for
-that cycle while PREADY is already 0. Unmapped addresses read
+Release 1.0 of ``wsg_slice`` differed in one cycle: where ``presetn`` took
+effect in the cycle in which a transfer's error was registered, its PSLVERR
+stayed 1 for that cycle while PREADY was already 0. Unmapped addresses read
 as 0 and ignore writes, with PSLVERR 0. Writes to read-only registers are
 ignored, and reads of the write-only SNAPSHOT and TABLE_CMD return 0. Byte
 strobes apply to CTRL, TABLE_ADDR and the two TABLE_WDATA registers, and not
@@ -568,9 +568,9 @@ Two-lane slice
 ==============
 
 ``wsg_slice_lanes2`` has the ports, clocks, resets, modes, registers, budgets
-and drain format of ``wsg_slice``, and release 1.1's PSLVERR behaviour
-(PSLVERR 0 whenever PREADY is 0). A lane holds two slots and works on them
-one after the other, so only the rate and what follows from it differ:
+and drain format of ``wsg_slice``, PSLVERR's gating by the APB reset
+included. A lane holds two slots and works on them one after the other, so
+only the rate and what follows from it differ:
 
 .. list-table::
    :header-rows: 1
