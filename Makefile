@@ -53,7 +53,7 @@ $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
 	$(call stamp,Floorplan,$< $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,Placement,$< $(RESULTS)/2_floorplan.sdc flow/pins.tcl flow/place.tcl flow/spares.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+	$(call stamp,Placement,$< $(RESULTS)/2_floorplan.sdc flow/pins.tcl flow/released_pins.tcl views/released/wsg_slice-1.1.lef flow/place.tcl flow/spares.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,Clock tree,$< $(RESULTS)/3_place.sdc flow/cts_before.tcl flow/cts_after.tcl flow/rc.tcl constraints/flow.sdc constraints/func.sdc)
@@ -219,7 +219,7 @@ $(LANES2_STAMPS)/floorplan.sum: $(LANES2_RESULTS)/1_synth.odb FORCE
 	$(call lanes2_stamp,Floorplan,$< $(LANES2_RESULTS)/1_synth.sdc flow/floorplan.tcl flow/lanes2_macros.tcl flow/lanes2_regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(LANES2_STAMPS)/place.sum: $(LANES2_RESULTS)/2_floorplan.odb FORCE
-	$(call lanes2_stamp,Placement,$< $(LANES2_RESULTS)/2_floorplan.sdc flow/lanes2_pins.tcl flow/lanes2_ports.tcl flow/lanes2_place.tcl flow/place.tcl flow/spares.tcl flow/rc.tcl $(SCAN_SCRIPTS))
+	$(call lanes2_stamp,Placement,$< $(LANES2_RESULTS)/2_floorplan.sdc flow/lanes2_pins.tcl flow/released_pins.tcl views/released/wsg_slice_lanes2-1.2.lef flow/lanes2_ports.tcl flow/lanes2_place.tcl flow/place.tcl flow/spares.tcl flow/rc.tcl $(SCAN_SCRIPTS))
 
 $(LANES2_STAMPS)/cts.sum: $(LANES2_RESULTS)/3_place.odb FORCE
 	$(call lanes2_stamp,Clock tree,$< $(LANES2_RESULTS)/3_place.sdc flow/cts_before.tcl flow/lanes2_cts_before.tcl flow/cts_after.tcl flow/lanes2_cts_after.tcl flow/rc.tcl constraints/flow.sdc constraints/func.sdc)

@@ -47,6 +47,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/pins.tcl
+# pins where release 1.1 has them
+export WSG_RELEASED_LEF = $(WSG_ROOT)/views/released/wsg_slice-1.1.lef
 export POST_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/place.tcl
 # spare groups of seven cells, about 1% of the cell count
 export WSG_SPARE_GROUPS = 72

@@ -19,6 +19,8 @@ export POST_MACRO_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_regions.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(WSG_ROOT)/flow/lanes2_pins.tcl
+# pins where release 1.2 has them
+export WSG_RELEASED_LEF = $(WSG_ROOT)/views/released/wsg_slice_lanes2-1.2.lef
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(WSG_ROOT)/flow/lanes2_place.tcl

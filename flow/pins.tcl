@@ -85,3 +85,6 @@ set_io_pin_constraint -pin_names [ports_like $block {scan_*}] \
     -region [format "top:%.2f-%.2f" [expr {$stripes_right + 0.5}] [expr {$die_right - 1}]]
 set_io_pin_constraint -pin_names {clk rst_n} \
     -region [format "top:%.2f-%.2f" [expr {$mouth_left + 3}] [expr {$mouth_right - 3}]]
+
+# Released places
+source [file join $::env(WSG_ROOT) flow released_pins.tcl]
