@@ -33,6 +33,7 @@ four_lanes() {
     --only lock,design,bench,coverage,mutants
   step unit tests/unit/run.sh
   step reset_xcheck tests/xcheck/run.sh
+  step beat_dropped_proof env FORMAL_BUILD=build/ci/formal tests/formal/beat_dropped.sh no_reset 4
   step pslverr_reset env PSLVERR_BUILD=build/ci/pslverr tests/pslverr/run.sh
 
   # Flow at full size through detailed routing
