@@ -6,8 +6,8 @@ usage: power_table.py NAME=SIGNOFF_DIR [NAME=SIGNOFF_DIR ...]
 Each SIGNOFF_DIR is a sign-off output folder with power/instances.tsv and
 activity/activity.tcl. Prints a table of the grid banks, the kernel table,
 the clock network, the other logic and the leakage in mW, then each grid
-bank's own power and the share of cycles its clock gate is open (the duty of
-its enable register's output), where the run has gates.
+bank's own power and the share of clock edges that reach its SRAM's clock
+pin, from the activity of that pin against clk's.
 """
 
 import re
@@ -60,12 +60,18 @@ def read_run(folder):
     activity = Path(folder) / "activity" / "activity.tcl"
     if activity.is_file():
         pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
+        rates = {}
         with open(activity) as lines:
             for line in lines:
                 match = pattern.match(line)
-                if match and ".g_gate.open_q" in match.group(1):
-                    prefix = match.group(1).split(".g_gate.open_q")[0]
-                    shares[prefix] = float(match.group(3))
+                if match:
+                    rates[match.group(1)] = float(match.group(2))
+        clock = rates.get("clk")
+        if not clock:
+            fail(f"no activity of clk in {activity}")
+        for name, _ in banks.values():
+            if f"{name}.clk" in rates:
+                shares[name] = rates[f"{name}.clk"] / clock
     return parts, banks, shares
 
 
@@ -86,11 +92,10 @@ def main():
 
     for name, _, banks, shares in runs:
         print()
-        print(f"{name}: grid bank, Liberty power mW, gate open share")
+        print(f"{name}: grid bank, Liberty power mW, share of clk edges at its SRAM")
         for bank in sorted(banks):
             instance, total = banks[bank]
-            prefix = instance[: -len(".u_ram")]
-            share = shares.get(prefix)
+            share = shares.get(instance)
             share_text = f"{100 * share:6.1f}%" if share is not None else "     -"
             print(f"  {bank:<16}{total:8.3f}  {share_text}")
 
