@@ -534,24 +534,24 @@ that sign-off adds to each SRAM and, in parentheses, from the Liberty alone.
      - ``wsg_slice_lanes2`` 1.3
    * - ``pclk`` to ``apb_pslverr``, rise / fall
      - 335.7 / 336.5 ps
-     - (see run signoff-record-1.3)
+     - 280.5 / 292.2 ps
      - 468.9 / 480.8 ps
-     - (see run signoff-record-1.3)
+     - 609.4 / 634.4 ps
    * - worst input setup
      - 81.1 ps (``s_axis_tvalid``)
-     - (see run signoff-record-1.3)
+     - 72.2 ps (``s_axis_tvalid``)
      - 95.7 ps (``s_axis_tvalid``)
-     - (see run signoff-record-1.3)
+     - 103.8 ps (``s_axis_tvalid``)
    * - worst output clock-to-Q
      - 338.7 ps (``m_drain_data[123]``)
-     - (see run signoff-record-1.3)
+     - 341.1 ps (``m_drain_valid``)
      - 383.1 ps (``s_axis_tready``)
-     - (see run signoff-record-1.3)
+     - 406.8 ps (``s_axis_tready``)
    * - power on the sustained run (sign-off, SS)
      - 110.2 mW (98.3 mW)
-     - (see run signoff-record-1.3)
+     - 101.6 mW (89.7 mW)
      - 101.9 mW (88.3 mW)
-     - (see run signoff-record-1.3)
+     - 81.1 mW (60.7 mW)
 
 The 1.1 and 1.2 figures come from the Liberty models in ``views/`` at
 release 1.2 and from run ``signoff-record-1.2``, whose testbench 1.3 keeps.

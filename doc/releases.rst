@@ -2,8 +2,9 @@
 wsg_slice releases
 ==================
 
-Releases 1.0 and 1.1 are of the four-lane macro ``wsg_slice``, and release
-1.2 adds the two-lane macro ``wsg_slice_lanes2``. The four-lane RTL now
+Releases 1.0 and 1.1 are of the four-lane macro ``wsg_slice``, release
+1.2 adds the two-lane macro ``wsg_slice_lanes2``, and release 1.3 gates the
+bank clocks of both. The four-lane RTL now
 holds release 1.1's PSLVERR gate itself, so later commits no longer build
 the 1.0 layout or the ECO on it. Each release is rebuilt from its own
 commit instead, as its section below shows, and its run records stay in
@@ -15,6 +16,63 @@ release`` then builds the layouts and views of that commit and runs its
 sign-off configurations under the release bars, followed by the project's
 own scripts and view checks. The runs' figures must lie within the record
 that the commit holds in ``runs/signoff.csv``.
+
+Release 1.3
+===========
+
+Release 1.3 ships both macros again, ``wsg_slice`` and ``wsg_slice_lanes2``,
+each with a clock gate in front of every grid bank, so that an idle bank
+no longer takes the SRAM's clock power. The footprint, the pins, the
+ports, clocks, modes, constraints, latencies and throughput of each macro
+are those of release 1.1 (four lanes) and 1.2 (two lanes); the port
+timing in the Liberty models and the power move (integration notes,
+section Release 1.3). The four-lane RTL holds release 1.1's PSLVERR gate
+itself, so neither macro is built as an ECO, and the testbench is that of
+release 1.2.
+
+Run ``signoff-record-1.3`` recorded both configurations with SIGNOFF PASS
+(30 checks each, ``runs/signoff-record-1.3.rst``). Sign-off's power on the
+sustained run fell from 110.17 to 101.63 mW at four lanes and from 101.93
+to 81.10 mW at two, and the Liberty power goals are met (89.73 mW against
+91, 60.70 mW against 68; ``runs/power-1.3.rst``).
+
+What ships
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL of both tops and their units, the bank gates in
+       ``rtl/wsg_sram_256x64.sv``
+     - ``rtl/``
+   * - LEF and Liberty at SS and FF of both macros, generated
+     - ``views/wsg_slice.lef``, ``views/wsg_slice_ss.lib``,
+       ``views/wsg_slice_ff.lib``, ``views/wsg_slice_lanes2.lef``,
+       ``views/wsg_slice_lanes2_ss.lib``, ``views/wsg_slice_lanes2_ff.lib``
+   * - GDS, netlist, SPEF and plain SDC for each mode and corner
+     - built by ``make views`` and ``make lanes2-views`` into
+       ``build/flow/base/views`` and ``build/flow/lanes2/views``
+   * - reference LEFs of the released footprints and pins
+     - ``views/released/``
+   * - sign-off configurations
+     - ``signoff/wsg_slice.toml`` and ``signoff/wsg_slice_lanes2.toml``
+
+Rebuilding release 1.3
+----------------------
+
+::
+
+   git clone REPOSITORY wsg-1.3
+   cd wsg-1.3
+   git checkout --detach RELEASE_COMMIT
+   make release
+
+This builds both layouts and their views and runs both configurations side
+by side under the release bars, then the own scripts and view checks on
+both layouts. The release commit and the run that last did so are named
+in the README once that run has passed.
 
 Release 1.2
 ===========

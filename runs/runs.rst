@@ -202,6 +202,28 @@ parasitics, one session a mode and corner.
      - 6,078
      - 42,200
      - 62.0%
+   * - gates-1.3, four-lane slice with bank gates and spare cells (``runs/layout-1.3.rst``)
+     - b7e3491
+     - final
+     - +18.8
+     - 0
+     - +8.7 (sign-off)
+     - 10
+     - 0
+     - 8,572.9
+     - 57,906
+     - 63%
+   * - lanes2-gates-1.3, two-lane slice with bank gates and spare cells
+     - b7e3491
+     - final
+     - +11.9
+     - 0
+     - +12.2 (sign-off)
+     - 5
+     - 0
+     - 6,257.8
+     - 43,718
+     - 63%
 
 Sign-off runs, each on a frozen copy of a flow run's results:
 
@@ -316,3 +338,15 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - not run
      - not run
      - none (``runs/drc-windows-lanes2.rst``)
+   * - signoff-final-1.3, both configurations, make signoff
+     - 0f897ca
+     - FAIL, 30 passed each, record only (1.2 figures still recorded); own scripts 10 of 10 on both layouts
+     - +21.2 (four lanes), +12.6 (two lanes)
+     - +8.7, +12.2
+     - none
+   * - signoff-record-1.3, both configurations, one after the other, with --record
+     - 0f897ca (``runs/signoff-record-1.3.rst``)
+     - PASS, 30 passed each
+     - +21.2, +12.6
+     - +8.7, +12.2
+     - none (power in ``runs/power-1.3.rst``)

@@ -62,19 +62,20 @@ wsg_slice,bench_vis_interval_cycles,32
 wsg_slice,bench_vis_per_cycle,0.02349
 wsg_slice,bench_vis_per_second,3.31273e+07
 wsg_slice,bench_window_cycles,81721
-wsg_slice,cell_area_um2,8325.22
+wsg_slice,cell_area_um2,8572.91
 wsg_slice,core_area_um2,32862.2
 wsg_slice,die_area_um2,33666.2
 wsg_slice,excepted_endpoints,588
 wsg_slice,exceptions,20
-wsg_slice,hold_slack_ns,0.011078
+wsg_slice,hold_slack_ns,0.008669
+wsg_slice,liberty_power_mw,89.7277
 wsg_slice,max_delays_ns,15.709
 wsg_slice,period_ns,0.709
-wsg_slice,power_mw,110.175
-wsg_slice,setup_slack_ns,0.018043
-wsg_slice,synth_cells,49409
-wsg_slice,timed_endpoints,42885
-wsg_slice,wire_length_um,425675
+wsg_slice,power_mw,101.628
+wsg_slice,setup_slack_ns,0.021242
+wsg_slice,synth_cells,49761
+wsg_slice,timed_endpoints,43141
+wsg_slice,wire_length_um,497912
 wsg_slice_eco,bench_active_cycles,61440
 wsg_slice_eco,bench_active_share_pct,75.18
 wsg_slice_eco,bench_beats_drained,12288
@@ -214,16 +215,17 @@ wsg_slice_lanes2,bench_vis_interval_cycles,64
 wsg_slice_lanes2,bench_vis_per_cycle,0.01342
 wsg_slice_lanes2,bench_vis_per_second,1.89198e+07
 wsg_slice_lanes2,bench_window_cycles,143088
-wsg_slice_lanes2,cell_area_um2,6078.05
+wsg_slice_lanes2,cell_area_um2,6257.78
 wsg_slice_lanes2,core_area_um2,29254.4
 wsg_slice_lanes2,die_area_um2,30013.3
 wsg_slice_lanes2,excepted_endpoints,588
 wsg_slice_lanes2,exceptions,20
-wsg_slice_lanes2,hold_slack_ns,0.011412
+wsg_slice_lanes2,hold_slack_ns,0.012175
+wsg_slice_lanes2,liberty_power_mw,60.6963
 wsg_slice_lanes2,max_delays_ns,15.709
 wsg_slice_lanes2,period_ns,0.709
-wsg_slice_lanes2,power_mw,101.926
-wsg_slice_lanes2,setup_slack_ns,0.016441
-wsg_slice_lanes2,synth_cells,34647
-wsg_slice_lanes2,timed_endpoints,33211
-wsg_slice_lanes2,wire_length_um,498960
+wsg_slice_lanes2,power_mw,81.0963
+wsg_slice_lanes2,setup_slack_ns,0.012622
+wsg_slice_lanes2,synth_cells,34538
+wsg_slice_lanes2,timed_endpoints,33443
+wsg_slice_lanes2,wire_length_um,479198
