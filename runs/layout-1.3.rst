@@ -257,9 +257,16 @@ Timing
    * - hold slack, sign-off (ps)
      - +8.7
      - +12.2
+   * - bank gate enables, setup at SS / hold at FF (ps)
+     - +370.3 / +76.8
+     - +214.8 / +82.9
    * - stall endpoints, worst setup slack at SS (ps)
      - +112.6
      - +100.5
+
+The bank gate enables come from ``scripts/gate_enables.tcl`` on the final
+netlist and flow parasitics; the gate's clock arrives about 90 ps ahead of
+its enable register's, which the short path in the channel covers.
 
 The stall group counts the head gates' enable pins (6 ENA pins at four
 lanes, 4 at two) and, through the drain's next state, the drain's window
