@@ -504,8 +504,9 @@ Gated bank clocks (release 1.3)
 
 The plan's section on gating the grid bank clocks was checked against the
 requirements and the rest of the plan before any work on it, in the same
-way, at both lane counts. Rows P1 to P5 are its findings. Figures still to
-come from the 1.3 layouts are marked so.
+way, at both lane counts. Rows P1 to P5 are its findings, with the figures
+of run ``signoff-record-1.3`` and the own scripts of run
+``signoff-final-1.3`` on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +530,11 @@ come from the 1.3 layouts are marked so.
        gate's own delay. The lead is still measured at the SRAM pin and held
        to its released window (specification, Clock plan).
      - ``scripts/sram_clock.tcl`` and ``scripts/clock_skew.tcl`` on both
-       1.3 layouts, and sign-off hold at FF, measured on the 1.3 layouts
+       1.3 layouts, and sign-off hold at FF: every lead in its window (least
+       4.3 ps at FF, most 33.2 ps at SS), skew 43.0 and 55.4 ps at SS, hold
+       +8.7 and +12.2 ps. The ICGx2 alone took about 105 ps at SS, so a
+       buffer behind it drives the pin (62 to 85 ps together,
+       ``runs/layout-1.3.rst``)
    * - P2
      - The gate's delay lies in the part of the SRAM's clock path that its
        drivers do not share. With 5% OCV on it, the capture edge of the
@@ -540,9 +545,9 @@ come from the 1.3 layouts are marked so.
      - The specification counts the gate in the uncommon clock path, and
        the stall copy to bank enable paths are timed again on the new
        layouts.
-     - sign-off setup at SS and the stall endpoints of
-       ``scripts/endpoints.tcl`` on both 1.3 layouts, measured on the 1.3
-       layouts
+     - sign-off setup at SS (+21.2 and +12.6 ps) and the stall endpoints
+       of ``scripts/endpoints.tcl`` on both 1.3 layouts (+112.6 and
+       +100.5 ps at SS)
    * - P3
      - At two lanes a bank's gate is open in 36 of the 64 cycles of a
        visibility, so its Liberty power on the sustained run is about
@@ -558,8 +563,9 @@ come from the 1.3 layouts are marked so.
        least 1 mW.
      - the project's SRAM power floor check in ``make signoff``, which reads
        every bank and the table from the sustained run's instance report,
-       and sign-off's ir check on both 1.3 layouts, measured on the 1.3
-       layouts
+       and sign-off's ir check on both 1.3 layouts: banks 4.04 to 4.08 mW
+       and 3.34 to 3.37 mW with the adder, the table 1.29 and 1.59 mW, drop
+       0.79% and 1.13% at most (``runs/power-1.3.rst``)
    * - P4
      - The kit's 7.5-track libraries hold no multiplexer cell, and a spare
        scan flop with every input tied is an unclocked register, which CI
@@ -569,7 +575,9 @@ come from the 1.3 layouts are marked so.
        flop takes ``clk`` and sits in a scan chain with its D input tied.
      - the floorplan check's count and spread of the spare groups,
        sign-off's constraint checks (no unclocked register), and the scan
-       shift simulation through every chain, on both 1.3 layouts
+       shift simulation through every chain, on both 1.3 layouts: 72 and 60
+       complete groups, one or more in every band, channel and column, 15
+       clk chains of 642 to 643 and of 480 to 481 flops
    * - P5
      - With a gate's enable held at 1 the bank is clocked in every cycle, as
        in release 1.2. Every data check passes, and an assertion that CE is
@@ -582,7 +590,9 @@ come from the 1.3 layouts are marked so.
        runs in every bench run at both lane counts.
      - sign-off's planted fault ``gate_held_open`` (the enable tied to 1),
        seen failing on this assertion at both lane counts, and the mutant
-       draws at both lane counts
+       draws at both lane counts, which left no survivor in the gate logic
+       (sign-off sets aside the enable mutants that change only a RAM's
+       idle pins)
 
 The check also worked through cases that hold. A bank's clock costs
 3.79 mW at 1.41 GHz, and its leakage 0.13 mW. A drain of n layers uses 4 or
