@@ -20,12 +20,12 @@ that the commit holds in ``runs/signoff.csv``.
 Release 1.3
 ===========
 
-Release 1.3 ships both macros again, ``wsg_slice`` and ``wsg_slice_lanes2``,
-each with a clock gate in front of every grid bank, so that an idle bank
-no longer takes the SRAM's clock power. The footprint, the pins, the
-ports, clocks, modes, constraints, latencies and throughput of each macro
-are those of release 1.1 (four lanes) and 1.2 (two lanes); the port
-timing in the Liberty models and the power move (integration notes,
+Release 1.3 is commit 55f3bff. It ships both macros again, ``wsg_slice`` and
+``wsg_slice_lanes2``, each with a clock gate in front of every grid bank, so
+that an idle bank no longer takes the SRAM's clock power. The footprint, the
+pins, the ports, clocks, modes, constraints, latencies and throughput of
+each macro are those of release 1.1 (four lanes) and 1.2 (two lanes); the
+port timing in the Liberty models and the power move (integration notes,
 section Release 1.3). The four-lane RTL holds release 1.1's PSLVERR gate
 itself, so neither macro is built as an ECO, and the testbench is that of
 release 1.2.
@@ -66,13 +66,16 @@ Rebuilding release 1.3
 
    git clone REPOSITORY wsg-1.3
    cd wsg-1.3
-   git checkout --detach RELEASE_COMMIT
+   git checkout --detach 55f3bff
    make release
 
 This builds both layouts and their views and runs both configurations side
 by side under the release bars, then the own scripts and view checks on
-both layouts. The release commit and the run that last did so are named
-in the README once that run has passed.
+both layouts, which took 56 minutes in run ``signoff-release-1.3``, the
+last to do so: SIGNOFF PASS for both (31 checks each, record 79 of 79),
+own scripts 10 of 10 on each layout, the four-lane DEF as recorded and the
+two-lane DEF as recorded but for its first comment line, and the views
+equal to those in ``views/`` (``runs/signoff-release-1.3.rst``).
 
 Release 1.2
 ===========

@@ -350,3 +350,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +21.2, +12.6
      - +8.7, +12.2
      - none (power in ``runs/power-1.3.rst``)
+   * - signoff-release-1.3, both configurations
+     - rebuilt from a clean checkout of 55f3bff, release bars
+     - PASS, 31 passed each, record 79 of 79 each; own scripts 10 of 10 on each layout
+     - +21.2 (four lanes), +12.6 (two lanes)
+     - +8.7, +12.2
+     - none (``runs/signoff-release-1.3.rst``, 56 minutes)
