@@ -11,8 +11,9 @@ and R20 were found while the specification was written, and R21 to R24 by the
 first layout and sign-off runs and by the testbench. R25 to R32 come from a
 reading of the signed-off work before release, and R33 to R36 from a
 reading of release 1.0. Rows D1 to D5, in their own table below, come
-from the check of the two-lane derivative and its closure, and rows P1 to P5
-from the check of release 1.3's gated bank clocks. Bench runs are named by
+from the check of the two-lane derivative and its closure, rows P1 to P5
+from the check of release 1.3's gated bank clocks, and rows E1 to E3 from
+the check of release 1.4's metal-only ECO. Bench runs are named by
 their ``+test`` argument (specification, section Verification and sign-off).
 
 .. list-table::
@@ -608,3 +609,69 @@ its gate keeps about 370 ps of setup slack at SS against the gate's early
 clock. The first drain beat still leaves within 6 cycles, since the gates
 open during the five-cycle flush. Both frozen outlines hold the gates and
 the spare cells.
+
+Metal-only ECO (release 1.4)
+============================
+
+The plan's section on answering unmapped APB addresses with a decode error,
+made in metal on the routed 1.3 layouts with their spare cells, was checked
+against the requirements and the 1.3 netlists before the patch and the ECO
+script were written. Rows E1 to E3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The kit's scan flops have no reset, so the synchronous APB reset is
+       part of the PSLVERR register's D logic. A term ORed in at that pin
+       from the idle state and the unmapped decode alone is 1 in the last
+       reset cycle when ``presetn`` is released under an unmapped access
+       phase. The register then takes 1 at the release edge while the
+       PREADY register stays 0, and PSLVERR is 1 without PREADY for a
+       cycle. The locked testbench drops PSEL at least four cycles before
+       the release and starts its PSLVERR check at the fourth edge, so it
+       cannot see this.
+     - serious
+     - The term is taken from the net at the PREADY register's D pin,
+       which carries the reset, ANDed with the idle state and the unmapped
+       decode of ``word_q``.
+     - the patched testbench's ``test=unmapped``, which holds an unmapped
+       access through the release and checks PSLVERR from the first edge
+       after the internal release, with the planted fault
+       ``unmapped_without_reset`` seen failing on it at both lane counts,
+       and sign-off's equiv and rtl checks on both ECO netlists
+   * - E2
+     - At four lanes the APB column (x 1 to 19 um, y 107 to 149 um) is
+       boxed in by the kernel table to the south and bank 0 of lane 0 to
+       the east, which block M1 to M4. It holds three spare groups, and the
+       next ones are in lane 0's north channel across bank 0. The 1.3
+       routing range reaches M7, and a router working on a routed database
+       also moves neighbouring wires and clock trunks.
+     - serious
+     - The ECO may change M1 to M6 and V1 to V5 and holds M7 to M9 and V6
+       to V8. The changed nets are routed in a session of their own, opened
+       from the 1.3 DEF, in which every other net is special wiring and M6
+       is the top layer, and only their wiring is spliced into the ECO
+       database.
+     - sign-off's frozen check on both ECO layouts (base layers, ports,
+       pins, pin order, outline, clock tree, and M7 to M9 with V6 to V8
+       held), its goals of no cell added, removed, moved or resized, and
+       the run record's list of changed layers
+   * - E3
+     - Besides the ten-bit decode, the term needs the idle state and the
+       reset, about 13 to 17 two-input joins, and one spare group gives at
+       most five (NAND2, NOR2 and the AO22's three). The three groups in the
+       four-lane APB column cannot hold the change.
+     - moderate
+     - The decode and AND-OR take 13 spare cells (four NAND2, four NOR2,
+       three AO22 and two inverters) in four groups, chosen by query,
+       nearest the PSLVERR register first.
+     - the run record's table of spare cells used, with their places,
+       distances and wire lengths, and setup at SS and hold at FF of the
+       changed path in both modes

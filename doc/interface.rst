@@ -383,10 +383,9 @@ Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. PSLVERR
 is 1 only together with PREADY, in every cycle, an APB reset included.
 Release 1.0 of ``wsg_slice`` differed in one cycle: where ``presetn`` took
 effect in the cycle in which a transfer's error was registered, its PSLVERR
-stayed 1 for that cycle while PREADY was already 0. Unmapped addresses read
-as 0 and ignore writes, with PSLVERR 0. Writes to read-only registers are
-ignored, and reads of the write-only SNAPSHOT and TABLE_CMD return 0. Byte
-strobes apply to CTRL, TABLE_ADDR and the two TABLE_WDATA registers, and not
+stayed 1 for that cycle while PREADY was already 0. Writes to read-only
+registers are ignored, and reads of the write-only SNAPSHOT and TABLE_CMD
+return 0, both with PSLVERR 0. Byte strobes apply to CTRL, TABLE_ADDR and the two TABLE_WDATA registers, and not
 to SNAPSHOT or TABLE_CMD. A register marked *core* completes only after a
 request to the core and its acknowledge, with PREADY low meanwhile. Such a
 transfer ends with PSLVERR 1 and no effect while STATUS.CORE_RESET is 1.
@@ -563,6 +562,26 @@ Which of the visibilities accepted before load mode began use the old table
 depends on how far each had got when the head stopped. Each uses one table
 state whole, and a visibility accepted after the CTRL write that entered load
 mode has completed uses the table as it stands when load mode ends.
+
+Unmapped addresses
+------------------
+
+The register map holds the addresses 0x000 to 0x024 and 0x040 to 0x060
+(section APB registers), one 32-bit word each, selected by PADDR bits 11:2. From
+release 1.4, every transfer to a word outside them, read or write, ends
+with one wait state, PRDATA 0, no effect on any register or on the core,
+and PSLVERR 1 together with PREADY.
+Such a transfer never goes to the core, so it answers the same way during
+and after a core reset. PSLVERR stays 1 only together with PREADY, also when
+``presetn`` is released while an unmapped access waits in its access phase:
+PSLVERR is then 0 until the transfer's PREADY. Mapped addresses answer as in
+release 1.3.
+
+Releases 1.0 to 1.3 answered an unmapped transfer in the same cycle with
+PRDATA 0 and no effect, but with PSLVERR 0, so software saw a read of 0 and
+a write that was silently dropped. For example, a read of byte address
+0x030 (word 0x00C) ends with PREADY, PRDATA 0 and PSLVERR 1 in release 1.4,
+and with PSLVERR 0 before.
 
 Two-lane slice
 ==============

@@ -829,6 +829,95 @@ their registers (about 10 um²) release 1.3 adds roughly 70 um² at four
 lanes and 50 um² at two, about 0.2 points of utilization at each frozen
 outline. These are estimates, and the 1.3 layouts give the measured area.
 
+Metal-only ECO (release 1.4)
+----------------------------
+
+Release 1.4 answers a transfer to an unmapped APB address with PSLVERR 1
+(*wsg_slice interface*, section Unmapped addresses). The base layers of
+both 1.3 macros are taken as committed to masks, so the change is made in
+metal on the routed 1.3 databases, with the spare cells above, and nothing
+else that chip integration sees changes.
+
+The response is set by the PSLVERR register of the APB unit, in the
+``pclk`` domain. Its new D input is its 1.3 D input ORed with
+R & idle & unmapped, where R is the net at the PREADY register's D pin. The scan flops have no
+reset, so the synchronous APB reset is part of both registers' D logic.
+R already holds the reset and the idle-state completion (with the core
+completions of the other states, which the idle term removes), so the new
+term can't fire in reset, and PSLVERR stays 1 only together with PREADY. An
+unmapped address never starts a core request, so no completion is added or
+lost. The scan flops give only QN, so the word and state bits come
+inverted. With ``w`` the captured word address ``word_q``, the map holds
+``w`` = 0x000 to 0x009 and 0x010 to 0x018, that is, bits 9 to 5 clear and
+either bit 3 clear, or bits 2 and 1 clear with bit 4 or bit 0 clear. The
+term takes 13 spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - cell
+     - function
+   * - ``upper_98``, ``upper_76``
+     - NAND2
+     - bits 9 or 8, bits 7 or 6 set
+   * - ``upper_clear``
+     - NOR2
+     - bits 9 to 6 clear
+   * - ``upper_set``
+     - NAND2
+     - any of bits 9 to 5 set
+   * - ``both_40``
+     - NOR2
+     - bits 4 and 0 set
+   * - ``either_40_n``
+     - inverter
+     - bit 4 or bit 0 clear
+   * - ``clear_21``
+     - AO22 (one pair tied)
+     - bits 2 and 1 clear
+   * - ``lower_fits``
+     - AO22
+     - bits 3 to 0 fit
+   * - ``lower_over``
+     - inverter
+     - bits 3 to 0 don't fit
+   * - ``mapped``
+     - NOR2
+     - word mapped
+   * - ``busy``
+     - NAND2
+     - state not idle
+   * - ``idle_unmapped``
+     - NOR2
+     - idle and unmapped
+   * - ``error_eco``
+     - AO22 (D on both B pins)
+     - R & idle & unmapped, or the 1.3 D
+
+The nets are named ``eco_unmapped_<net>``. Four NAND2 and four NOR2 make
+four groups the least that can hold the change. ``eco/unmapped.tcl`` finds
+the registers and nets by query, takes each cell from the group nearest the
+PSLVERR register that still has one of its kind, moves the used pins off the
+group's tie net and the PSLVERR register's D pin onto ``error_eco``. No cell
+is added, removed, moved or resized, and the spare flops are not used, since
+they run on ``clk``. At four lanes the APB column holds three groups, and the
+fourth comes from lane 0's north channel across bank 0.
+
+The banks block M1 to M4, and M6 is the horizontal layer that crosses them,
+so the ECO may change M1 to M6 and V1 to V5, and holds M7 to M9 and V6 to V8.
+A router working on a routed database also moves neighbouring wires and
+clock trunks, so the 31 changed nets (13 new, the 14 nets that gain or lose
+a pin, and the four tie nets) are routed in a session of their own
+(``eco/route.tcl``), opened from the edited DEF, in which every other net is
+special wiring and M6 is the top layer. ``eco/splice.py`` then copies only
+their wiring into the edited DEF, and the flow's final report and GDS steps
+run on it. The change is a ``pclk`` register-to-register path of six gates
+and under a millimetre of wire against a 10 ns period, so it has nanoseconds
+of setup slack at SS and its hold at FF is met by the gates' own delay. No
+port budget and no ``clk`` path changes, and in scan shift the D pin is not
+selected.
+
 Pins
 ----
 
