@@ -6,6 +6,9 @@ THREADS ?= 8
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_SOURCES = $(SYNTH_SCRIPT)
 synthesize = FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(THREADS) > $(1)/synth.log 2>&1
+# The same in another source tree: $(1) the tree, $(2) an absolute output folder, $(3) the top
+synthesize_in = cd $(1) && FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(2)/synth.run.json \
+    $(CURDIR)/$(SYNTH_TOP_SCRIPT) $(2) $(THREADS) $(3) > $(2)/synth.log 2>&1
 
 # Place and route: the stock ORFS makefile, run on laypnr
 PNR_EXE = /usr/local/bin/laypnr
