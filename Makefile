@@ -321,32 +321,219 @@ lanes2-check-views: $(LANES2_VIEW_FILES)
 lanes2-own-checks: $(LANES2_VIEW_FILES) $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v
 	scripts/own_checks.sh $(LANES2_RESULTS) build/checks-lanes2/final $(LANES2_VIEWS_DIR) wsg_slice_lanes2
 
-# Sign-off: the command's whole run on both macros, side by side with
-# SIGNOFF_THREADS each, then the project's own scripts on both layouts; all
-# must pass. The views are built first, since sign-off holds the committed
-# ones to them. RECORD=1 also writes the runs' figures to runs/signoff.csv.
-# These rules come last, since they name every level's files.
+# Release 1.4: decode errors on unmapped APB addresses, a metal-only ECO
+# The RTL and bench changes are patches in eco/, applied to a copy of the
+# sources in build/eco/src, whose RTL is synthesized at both lane counts for
+# the equivalence checks only. On each macro the 1.3 routed database is
+# edited with spare cells (eco/unmapped.tcl), the changed nets are routed in
+# a session of their own (eco/route.tcl), and their wiring alone is taken
+# from it (eco/splice.py) into the edited database (eco/finish.tcl). The
+# flow's final report and GDS steps then run on the result as a variant of
+# their own.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/unmapped_rtl.patch eco/unmapped_bench.patch
+ECO_TREE := rtl tb model tests tools constraints design.json design_lanes2.json
+ECO_SCRIPTS := eco/unmapped.tcl eco/route.tcl eco/splice.py eco/finish.tcl
+# CI starts the ECO from its own routed stage (ECO_START_STAGE=5_route).
+ECO_START_STAGE ?= 6_final
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/wsg_slice/eco
+ECO_VIEWS_DIR := $(FLOW_DIR)/views-eco
+LANES2_ECO_RESULTS := $(LANES2_DIR)/results/asap7/wsg_slice_lanes2/eco
+LANES2_ECO_VIEWS_DIR := $(LANES2_DIR)/views-eco
+ECO_FLOW = $(FLOW_MAKE) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+    FLOW_VARIANT=eco \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+LANES2_ECO_FLOW = $(FLOW_MAKE) \
+    DESIGN_CONFIG=$(CURDIR)/flow/lanes2.mk \
+    WORK_HOME=$(CURDIR)/$(LANES2_DIR) \
+    FLOW_VARIANT=eco \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+define eco_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: eco eco-src eco-synth eco-layout lanes2-eco-layout eco-views lanes2-eco lanes2-eco-views eco-check-views lanes2-eco-check-views \
+    eco-own-checks lanes2-eco-own-checks equiv-eco equiv-lanes2-eco
+eco: $(addprefix $(ECO_RESULTS)/6_final.,gds def v)
+lanes2-eco: $(addprefix $(LANES2_ECO_RESULTS)/6_final.,gds def v)
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+lanes2-eco-layout: $(LANES2_ECO_RESULTS)/6_1_fill.odb
+eco-src: $(ECO_BUILD)/design.json $(ECO_BUILD)/design_lanes2.json
+eco-synth: $(ECO_BUILD)/synth/wsg_slice.v $(ECO_BUILD)/synth-lanes2/wsg_slice_lanes2.v
+
+$(ECO_BUILD)/src.sum: FORCE
+	$(call eco_sum,$(ECO_PATCHES) $(shell find $(ECO_TREE) -type f | sort))
+
+# Patched sources, and their design descriptions with paths from the root
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+
+$(ECO_BUILD)/%.json: $(ECO_SRC)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  prefix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
+	  d["files"] = prefix(d["files"]); d["inc"] = prefix(d["inc"]); \
+	  d["bench"]["files"] = prefix(d["bench"]["files"]); d["bench"]["inc"] = prefix(d["bench"]["inc"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/$*.json $(ECO_SRC) $@
+
+# Patched RTL, synthesized as each macro's flow does
+$(ECO_BUILD)/synth.sum: $(ECO_SRC)/design.json FORCE
+	$(call eco_sum,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(SYNTH_TOP_SCRIPT) constraints/func.sdc)
+
+$(ECO_BUILD)/synth/wsg_slice.v: $(ECO_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call synthesize_in,$(ECO_SRC),$(CURDIR)/$(@D),wsg_slice)
+	grep -E '^(cells|registers|area|worst slack)' $(@D)/synth_results.txt
+
+$(ECO_BUILD)/synth-lanes2/wsg_slice_lanes2.v: $(ECO_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call synthesize_in,$(ECO_SRC),$(CURDIR)/$(@D),wsg_slice_lanes2)
+	grep -E '^(cells|registers|area|worst slack)' $(@D)/synth_results.txt
+
+# The edit on each routed 1.3 database
+# $(1) the start's results, $(2) the ECO's results, $(3) its flow command,
+# $(4) the macro
+define eco_layout
+$(ECO_BUILD)/$(4).layout.sum: $(1)/$(ECO_START_STAGE).odb FORCE
+	$$(call eco_sum,$(1)/$(ECO_START_STAGE).odb $(1)/$(ECO_START_STAGE).sdc $(ECO_SCRIPTS))
+
+$(2)/6_1_fill.odb: $(ECO_BUILD)/$(4).layout.sum
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(1)/$(ECO_START_STAGE).sdc $(2)/6_1_fill.sdc
+	cp $(1)/$(ECO_START_STAGE).sdc $(2)/6_final.sdc
+	cp $(1)/scan_chains.txt $(2)/
+	ECO_OUT=$(2) ECO_START=$(1)/$(ECO_START_STAGE).odb $$(call pnr_script,eco/unmapped.tcl) > $(2)/edit.log 2>&1
+	ECO_OUT=$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $$(call pnr_script,eco/route.tcl) > $(2)/route.log 2>&1
+	eco/splice.py $(2)/edit.def $(2)/routed.def $(2)/changed_nets.txt $(2)/changed_wiring.def > $(2)/splice.rpt
+	ECO_OUT=$(2) $$(call pnr_script,eco/finish.tcl) > $(2)/finish.log 2>&1
+	cat $(2)/edit.rpt $(2)/wires.rpt
+
+$(2)/6_final.odb: $(2)/6_1_fill.odb
+	$(3) do-6_report
+
+$(2)/6_final.v: $(2)/6_final.odb ;
+
+$(2)/6_final.def: $(2)/6_final.odb
+	$$(call write_def,$$<,$$@)
+
+$(2)/6_final.gds: $(2)/6_final.odb $(2)/6_final.def
+	$(3) do-gds
+endef
+$(eval $(call eco_layout,$(RESULTS),$(ECO_RESULTS),$(ECO_FLOW),wsg_slice))
+$(eval $(call eco_layout,$(LANES2_RESULTS),$(LANES2_ECO_RESULTS),$(LANES2_ECO_FLOW),wsg_slice_lanes2))
+
+# Hand-off views of the ECO layouts, by the steps of flow/views.tcl
+# $(1) results, $(2) views, $(3) the macro
+view_files = $(foreach suffix,.gds .lef _ss.lib _ff.lib .v .spef \
+    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)),$(2)/$(3)$(suffix))
+ECO_VIEW_FILES := $(call view_files,,$(ECO_VIEWS_DIR),wsg_slice)
+LANES2_ECO_VIEW_FILES := $(call view_files,,$(LANES2_ECO_VIEWS_DIR),wsg_slice_lanes2)
+
+define eco_views
+$(2)/$(3).spef: $(1)/6_final.def flow/views.tcl
+	@mkdir -p $$(@D)
+	DESIGN_NAME=$(3) $$(call view_step,parasitics,$(1),$(2)) openroad -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
+
+$(2)/$(3)_%.lib: $(1)/6_final.odb $(2)/$(3).spef flow/views.tcl constraints/func.sdc
+	DESIGN_NAME=$(3) $$(call view_step,model,$(1),$(2)) VIEW_CORNER=$$* $$(call pnr_script,flow/views.tcl) > $$@.log 2>&1
+
+$(2)/$(3).lef: $(2)/$(3)_ss.lib ;
+
+$(2)/$(3)_func_%.sdc: $(1)/6_final.v $(2)/$(3).spef flow/views.tcl constraints/func.sdc
+	DESIGN_NAME=$(3) $$(call view_step,constraints,$(1),$(2)) VIEW_MODE=func VIEW_CORNER=$$* sta -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
+
+$(2)/$(3)_shift_%.sdc: $(1)/6_final.v $(2)/$(3).spef flow/views.tcl constraints/shift.sdc
+	DESIGN_NAME=$(3) $$(call view_step,constraints,$(1),$(2)) VIEW_MODE=shift VIEW_CORNER=$$* sta -no_splash -no_init -threads $$(THREADS) -exit flow/views.tcl > $$@.log 2>&1
+
+$(2)/$(3).v: $(1)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/$(3).gds: $(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call eco_views,$(ECO_RESULTS),$(ECO_VIEWS_DIR),wsg_slice))
+$(eval $(call eco_views,$(LANES2_ECO_RESULTS),$(LANES2_ECO_VIEWS_DIR),wsg_slice_lanes2))
+
+eco-views: $(ECO_VIEW_FILES)
+lanes2-eco-views: $(LANES2_ECO_VIEW_FILES)
+
+eco-check-views: $(ECO_VIEW_FILES)
+	RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) OUT=build/checks/views-eco scripts/check_views.sh
+
+lanes2-eco-check-views: $(LANES2_ECO_VIEW_FILES)
+	RESULTS=$(LANES2_ECO_RESULTS) VIEWS_DIR=$(LANES2_ECO_VIEWS_DIR) OUT=build/checks-lanes2/views-eco \
+	  DESIGN_NAME=wsg_slice_lanes2 scripts/check_views.sh
+
+eco-own-checks: $(ECO_VIEW_FILES) $(ECO_RESULTS)/6_final.def
+	scripts/own_checks.sh $(ECO_RESULTS) build/checks/eco $(ECO_VIEWS_DIR)
+
+lanes2-eco-own-checks: $(LANES2_ECO_VIEW_FILES) $(LANES2_ECO_RESULTS)/6_final.def
+	scripts/own_checks.sh $(LANES2_ECO_RESULTS) build/checks-lanes2/eco $(LANES2_ECO_VIEWS_DIR) wsg_slice_lanes2
+
+# Equivalence of each ECO netlist with the patched RTL
+ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+LANES2_ECO_NETLIST ?= $(LANES2_ECO_RESULTS)/6_final.v
+equiv-eco: $(ECO_BUILD)/synth/wsg_slice.v
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_NETLIST) EQUIV_DIR=build/equiv-eco \
+	  EQUIV_HINTS=$(ECO_BUILD)/synth/stages EQUIV_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+equiv-lanes2-eco: $(ECO_BUILD)/synth-lanes2/wsg_slice_lanes2.v
+	$(MAKE) --no-print-directory equiv EQUIV_TOP=wsg_slice_lanes2 NETLIST=$(LANES2_ECO_NETLIST) \
+	  EQUIV_DIR=build/equiv-lanes2-eco EQUIV_HINTS=$(ECO_BUILD)/synth-lanes2/stages \
+	  EQUIV_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+# Sign-off: the command's whole run on the 1.3 layouts of both macros and on
+# their 1.4 ECO layouts, two side by side with SIGNOFF_THREADS each (1.3
+# first, since the ECOs start from its layouts), then the project's own
+# scripts on all four layouts; all must pass. The views are built first,
+# since sign-off holds the committed ones to them. RECORD=1 also writes the
+# runs' figures to runs/signoff.csv. These rules come last, since they name
+# every level's files.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
-SIGNOFF_CONFIGS := wsg_slice wsg_slice_lanes2
+SIGNOFF_WAVES := wsg_slice,wsg_slice_lanes2 wsg_slice_eco,wsg_slice_lanes2_eco
 SIGNOFF_INPUTS = $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEW_FILES) \
     $(LANES2_RESULTS)/6_final.gds $(LANES2_RESULTS)/6_final.def $(LANES2_RESULTS)/6_final.v \
-    $(LANES2_VIEW_FILES)
+    $(LANES2_VIEW_FILES) \
+    $(addprefix $(ECO_RESULTS)/6_final.,gds def v) $(ECO_VIEW_FILES) \
+    $(addprefix $(LANES2_ECO_RESULTS)/6_final.,gds def v) $(LANES2_ECO_VIEW_FILES) \
+    $(ECO_BUILD)/design.json $(ECO_BUILD)/design_lanes2.json \
+    $(ECO_BUILD)/synth/wsg_slice.v $(ECO_BUILD)/synth-lanes2/wsg_slice_lanes2.v
 # The runs go side by side unless they record, since each run with --record
 # rewrites runs/signoff.csv.
 SIGNOFF_THREADS ?= 7
-run_signoff = status=0; mkdir -p build/signoff-logs; pids=; \
-	for name in $(SIGNOFF_CONFIGS); do \
-	  log=build/signoff-logs/$$name-$(2).log; \
-	  if [ -n "$(RECORD)" ]; then \
-	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(1) > $$log 2>&1 || status=1; \
-	  else \
-	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(1) > $$log 2>&1 & pids="$$pids $$!"; \
-	  fi; \
+run_signoff = status=0; mkdir -p build/signoff-logs; \
+	for wave in $(SIGNOFF_WAVES); do \
+	  pids=; \
+	  for name in $${wave//,/ }; do \
+	    log=build/signoff-logs/$$name-$(2).log; \
+	    if [ -n "$(RECORD)" ]; then \
+	      signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(1) > $$log 2>&1 || status=1; \
+	    else \
+	      signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(1) > $$log 2>&1 & pids="$$pids $$!"; \
+	    fi; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for name in $${wave//,/ }; do cat build/signoff-logs/$$name-$(2).log; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for name in $(SIGNOFF_CONFIGS); do cat build/signoff-logs/$$name-$(2).log; done; \
-	scripts/own_checks.sh $(RESULTS) build/checks/$(2) $(VIEWS_DIR) || status=1; \
-	scripts/own_checks.sh $(LANES2_RESULTS) build/checks/$(2)-lanes2 $(LANES2_VIEWS_DIR) wsg_slice_lanes2 || status=1; \
+	own() { scripts/own_checks.sh "$$@" > build/signoff-logs/own-$$(basename $$2).log 2>&1; }; \
+	own $(RESULTS) build/checks/$(2) $(VIEWS_DIR) & p1=$$!; \
+	own $(LANES2_RESULTS) build/checks/$(2)-lanes2 $(LANES2_VIEWS_DIR) wsg_slice_lanes2 & p2=$$!; \
+	own $(ECO_RESULTS) build/checks/$(2)-eco $(ECO_VIEWS_DIR) wsg_slice wsg_slice_eco & p3=$$!; \
+	own $(LANES2_ECO_RESULTS) build/checks/$(2)-lanes2-eco $(LANES2_ECO_VIEWS_DIR) wsg_slice_lanes2 \
+	  wsg_slice_lanes2_eco & p4=$$!; \
+	for pid in $$p1 $$p2 $$p3 $$p4; do wait $$pid || status=1; done; \
+	for log in $(2) $(2)-lanes2 $(2)-eco $(2)-lanes2-eco; do cat build/signoff-logs/own-$$log.log; done; \
 	exit $$status
 
 signoff: $(SIGNOFF_INPUTS)

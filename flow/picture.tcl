@@ -1,6 +1,7 @@
 # Layout picture of a DEF (LAYOUT_DEF) into PICTURE (PICTURE_WIDTH pixels
-# wide), with the registers of
-# each unit in a colour of their own
+# wide), with the registers of each unit in a colour of their own, and
+# optionally the nets that match PICTURE_NETS highlighted within the area
+# PICTURE_AREA (x1 y1 x2 y2 in um)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -19,7 +20,15 @@ gui::show {
         select -type Inst -name $unit.* -highlight $group
         incr group
     }
+    if {[info exists ::env(PICTURE_NETS)]} {
+        select -type Net -name $::env(PICTURE_NETS) -highlight 7
+        gui::set_display_controls "Nets/*" visible true
+    }
     gui::fit
     set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-    save_image -width $width $::env(PICTURE)
+    if {[info exists ::env(PICTURE_AREA)]} {
+        save_image -area $::env(PICTURE_AREA) -width $width $::env(PICTURE)
+    } else {
+        save_image -width $width $::env(PICTURE)
+    }
 } false

@@ -7,6 +7,7 @@ results=${1:-build/flow/base/results/asap7/wsg_slice/base}
 out=${2:-build/checks/final}
 views=${3:-build/flow/base/views}
 top=${4:-wsg_slice}
+signoff_name=${5:-$top}
 mkdir -p "$out"
 
 # Settings of each slice
@@ -70,7 +71,7 @@ check scan_shift scripts/scan_shift_sim $results/6_final.v $results/scan_chains.
 check reset_xcheck tests/xcheck/run.sh $results/6_final.v
 check views env RESULTS=$results VIEWS_DIR=$views OUT=$out/views scripts/check_views.sh
 check lef_footprint scripts/check_lef_footprint.py $views/$top.lef $released_lef
-check sram_power scripts/check_sram_power.py "${SIGNOFF_DIR:-build/signoff/$top}" signoff/$top.limits.toml $top
+check sram_power scripts/check_sram_power.py "${SIGNOFF_DIR:-build/signoff/$signoff_name}" signoff/$top.limits.toml $top
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
