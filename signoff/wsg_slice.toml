@@ -1,3 +1,4 @@
+# Release 1.3 of wsg_slice, the start of release 1.4's ECO
 include = ["signoff/wsg_slice.limits.toml", "signoff/wsg_slice.common.toml"]
 design = "design.json"
 
@@ -12,18 +13,19 @@ synth = "$results/1_2_yosys.v"
 def = "$results/$final.def"
 gds = "$results/6_final.gds"
 
-# Hand-off views, built again by make views. Each model is named, since
-# views/ also holds the two-lane slice's.
+# Release 1.3's hand-off views, built again by make views. The LEF is the
+# same file as release 1.4's, whose metal change lies under its occupied
+# layers. Each model is named, since views/ also holds the two-lane slice's.
 [[rebuilt]]
 committed = "views/wsg_slice.lef"
 built = "build/flow/base/views/wsg_slice.lef"
 
 [[rebuilt]]
-committed = "views/wsg_slice_ss.lib"
+committed = "views/released/wsg_slice-1.3_ss.lib"
 built = "build/flow/base/views/wsg_slice_ss.lib"
 
 [[rebuilt]]
-committed = "views/wsg_slice_ff.lib"
+committed = "views/released/wsg_slice-1.3_ff.lib"
 built = "build/flow/base/views/wsg_slice_ff.lib"
 
 # Latency checks of the testbench at the SRAM pins and the east port, each seen

@@ -1,4 +1,5 @@
-# Two-lane slice wsg_slice_lanes2, a second macro from the same sources
+# Release 1.3 of the two-lane slice wsg_slice_lanes2, a second macro from the
+# same sources, and the start of release 1.4's ECO
 include = ["signoff/wsg_slice_lanes2.limits.toml", "signoff/wsg_slice.common.toml"]
 
 design = "design_lanes2.json"
@@ -79,11 +80,16 @@ patch = "tests/cases/gate_held_open.patch"
 command = "tests/run_bench.sh --lanes 2 --quick --errors 1000 --only test=drain"
 says = "without an access"
 
-# Hand-off views of the two-lane slice, built again by make lanes2-views
+# Release 1.3's hand-off views of the two-lane slice, built again by make
+# lanes2-views. The LEF is the same file as release 1.4's.
 [[rebuilt]]
 committed = "views/wsg_slice_lanes2.lef"
 built = "build/flow/lanes2/views/wsg_slice_lanes2.lef"
 
 [[rebuilt]]
-committed = "views/wsg_slice_lanes2_*.lib"
-built = "build/flow/lanes2/views/wsg_slice_lanes2_*.lib"
+committed = "views/released/wsg_slice_lanes2-1.3_ss.lib"
+built = "build/flow/lanes2/views/wsg_slice_lanes2_ss.lib"
+
+[[rebuilt]]
+committed = "views/released/wsg_slice_lanes2-1.3_ff.lib"
+built = "build/flow/lanes2/views/wsg_slice_lanes2_ff.lib"
