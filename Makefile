@@ -465,6 +465,28 @@ endef
 $(eval $(call eco_views,$(ECO_RESULTS),$(ECO_VIEWS_DIR),wsg_slice))
 $(eval $(call eco_views,$(LANES2_ECO_RESULTS),$(LANES2_ECO_VIEWS_DIR),wsg_slice_lanes2))
 
+# Pictures of the 1.4 layouts in doc/, as the README and the ECO's record
+# show them: both macros whole, the four-lane one small for the README's
+# head, and the ECO's nets highlighted around each APB unit. The pictures are
+# reduced to 64 colours (ImageMagick), which keeps each under 400 kB.
+.PHONY: pictures
+pictures: $(ECO_RESULTS)/6_final.def $(LANES2_ECO_RESULTS)/6_final.def
+	@mkdir -p build/pictures
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def PICTURE=build/pictures/layout.png \
+	  $(call picture,flow/picture.tcl) > build/pictures/layout.log 2>&1
+	LAYOUT_DEF=$(LANES2_ECO_RESULTS)/6_final.def PICTURE=build/pictures/layout_lanes2.png \
+	  $(call picture,flow/picture.tcl) > build/pictures/layout_lanes2.log 2>&1
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def PICTURE=build/pictures/eco_apb.png PICTURE_WIDTH=700 \
+	  PICTURE_NETS='eco_unmapped_*' PICTURE_AREA="0 75 75 150" \
+	  $(call picture,flow/picture.tcl) > build/pictures/eco_apb.log 2>&1
+	LAYOUT_DEF=$(LANES2_ECO_RESULTS)/6_final.def PICTURE=build/pictures/eco_apb_lanes2.png PICTURE_WIDTH=700 \
+	  PICTURE_NETS='eco_unmapped_*' PICTURE_AREA="0 80 80 142" \
+	  $(call picture,flow/picture.tcl) > build/pictures/eco_apb_lanes2.log 2>&1
+	convert build/pictures/layout.png -resize 640x -colors 32 PNG8:doc/layout_small.png
+	for name in layout layout_lanes2 eco_apb eco_apb_lanes2; do \
+	  convert build/pictures/$$name.png -colors 64 PNG8:doc/$$name.png || exit 1; \
+	done
+
 eco-views: $(ECO_VIEW_FILES)
 lanes2-eco-views: $(LANES2_ECO_VIEW_FILES)
 
