@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Landing checks of wsg_slice and wsg_slice_lanes2, from a clean checkout
+# Landing checks of wsg_slice and wsg_slice_lanes2 and of their ECO, from a clean checkout
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The two macros run side by side, each with its own thread count.
+# The two macros and the ECO run side by side, each with its own thread count.
 threads=${THREADS:-7}
 # the floorplan check and the scan shift read the platform from here
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -38,6 +38,7 @@ four_lanes() {
 
   # Flow at full size through detailed routing
   step flow make place route THREADS="$threads"
+  touch build/ci/four_lanes.routed
   step floorplan env DEF=$results/3_place.def FLOW_CONFIG=flow/config.mk \
     SCAN_CHAINS=$results/scan_chains.txt \
     openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -60,6 +61,7 @@ two_lanes() {
 
   # Flow at full size through detailed routing
   step lanes2_flow make lanes2-place lanes2-route THREADS="$threads"
+  touch build/ci/two_lanes.routed
   step lanes2_floorplan env DEF=$lanes2/3_place.def FLOW_CONFIG=flow/lanes2.mk \
     SCAN_CHAINS=$lanes2/scan_chains.txt \
     openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -72,11 +74,43 @@ two_lanes() {
     build/ci/scan_shift_lanes2
 }
 
+# Release 1.4's ECO: the patched sources and bench, then the edit on each
+# macro's routed stage as soon as its lane has one, through the router
+# check, the frozen layers and equivalence with the patched RTL
+wait_for() {
+  while [ ! -e "$1" ]; do
+    sleep 10
+  done
+}
+
+eco_layout() {
+  local prefix=$1 config=$2 lane=$3 target=$4 equiv=$5 netlist=$6 results=$7
+  wait_for build/ci/$lane.routed
+  step ${prefix}layout make $target ECO_START_STAGE=5_route THREADS="$threads"
+  step ${prefix}routed signoff run signoff/$config.toml -j "$threads" --out build/ci/signoff-${prefix}routed \
+    -D start_stage=5_route -D final=6_1_fill --only frozen,routing
+  step ${prefix}equiv make $equiv $netlist=$results/6_1_fill.odb
+}
+
+eco() {
+  step eco_sources make eco-src eco-synth THREADS="$threads"
+  step eco_function signoff run signoff/wsg_slice_eco.toml -j "$threads" --out build/ci/signoff-eco-function \
+    --only design,bench,faults
+  step lanes2_eco_function signoff run signoff/wsg_slice_lanes2_eco.toml -j "$threads" \
+    --out build/ci/signoff-lanes2-eco-function --only design,bench,faults
+  eco_layout eco_ wsg_slice_eco four_lanes eco-layout equiv-eco ECO_NETLIST \
+    build/flow/base/results/asap7/wsg_slice/eco
+  eco_layout lanes2_eco_ wsg_slice_lanes2_eco two_lanes lanes2-eco-layout equiv-lanes2-eco LANES2_ECO_NETLIST \
+    build/flow/lanes2/results/asap7/wsg_slice_lanes2/eco
+}
+
 start=$SECONDS
+rm -f build/ci/four_lanes.routed build/ci/two_lanes.routed
 four_lanes > build/ci/four_lanes.out 2>&1 &
 two_lanes > build/ci/two_lanes.out 2>&1 &
+eco > build/ci/eco.out 2>&1 &
 wait
-cat build/ci/four_lanes.out build/ci/two_lanes.out
+cat build/ci/four_lanes.out build/ci/two_lanes.out build/ci/eco.out
 
 passed=$(grep -c '^PASS' build/ci/steps.txt)
 failed=$(grep -c '^FAIL' build/ci/steps.txt)
