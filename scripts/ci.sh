@@ -99,9 +99,10 @@ eco() {
   step lanes2_eco_function signoff run signoff/wsg_slice_lanes2_eco.toml -j "$threads" \
     --out build/ci/signoff-lanes2-eco-function --only design,bench,faults
   eco_layout eco_ wsg_slice_eco four_lanes eco-layout equiv-eco ECO_NETLIST \
-    build/flow/base/results/asap7/wsg_slice/eco
+    build/flow/base/results/asap7/wsg_slice/eco &
   eco_layout lanes2_eco_ wsg_slice_lanes2_eco two_lanes lanes2-eco-layout equiv-lanes2-eco LANES2_ECO_NETLIST \
-    build/flow/lanes2/results/asap7/wsg_slice_lanes2/eco
+    build/flow/lanes2/results/asap7/wsg_slice_lanes2/eco &
+  wait
 }
 
 start=$SECONDS
