@@ -86,7 +86,9 @@ wait_for() {
 eco_layout() {
   local prefix=$1 config=$2 lane=$3 target=$4 equiv=$5 netlist=$6 results=$7
   wait_for build/ci/$lane.routed
-  step ${prefix}layout make $target ECO_START_STAGE=5_route THREADS="$threads"
+  # The start stage goes in the environment, since the flow's stage sums
+  # cover make's command line.
+  step ${prefix}layout env ECO_START_STAGE=5_route make $target THREADS="$threads"
   step ${prefix}routed signoff run signoff/$config.toml -j "$threads" --out build/ci/signoff-${prefix}routed \
     -D start_stage=5_route -D final=6_1_fill --only frozen,routing
   step ${prefix}equiv make $equiv $netlist=$results/6_1_fill.odb
