@@ -498,10 +498,11 @@ lanes2-eco-check-views: $(LANES2_ECO_VIEW_FILES)
 	  DESIGN_NAME=wsg_slice_lanes2 scripts/check_views.sh
 
 eco-own-checks: $(ECO_VIEW_FILES) $(ECO_RESULTS)/6_final.def
-	scripts/own_checks.sh $(ECO_RESULTS) build/checks/eco $(ECO_VIEWS_DIR)
+	scripts/own_checks.sh $(ECO_RESULTS) build/checks/eco $(ECO_VIEWS_DIR) wsg_slice wsg_slice_eco
 
 lanes2-eco-own-checks: $(LANES2_ECO_VIEW_FILES) $(LANES2_ECO_RESULTS)/6_final.def
-	scripts/own_checks.sh $(LANES2_ECO_RESULTS) build/checks-lanes2/eco $(LANES2_ECO_VIEWS_DIR) wsg_slice_lanes2
+	scripts/own_checks.sh $(LANES2_ECO_RESULTS) build/checks-lanes2/eco $(LANES2_ECO_VIEWS_DIR) wsg_slice_lanes2 \
+	  wsg_slice_lanes2_eco
 
 # Equivalence of each ECO netlist with the patched RTL
 ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
