@@ -233,8 +233,12 @@ The floorplan check passed 102 of 102 items at four lanes and 110 of 110
 at two: 72 and 60 complete spare groups (504 and 420 cells, 0.87% and
 0.96% of the placed cells), at least one in every lane band, channel and
 column, the spare flops in the chains (15 clk chains of 642 to 643 flops,
-and of 480 to 481), and every gate within 3.5 um of its SRAM's clock pin
-with its enable register within 3.9 um of the gate.
+and of 480 to 481). Each gate's centre lies within 4.2 um (four lanes) and
+4.9 um (two lanes) of its SRAM's clock pin, and each enable register's
+centre within 9.4 and 4.2 um of its gate's centre, all Manhattan distances
+from the floorplan check in run ``signoff-release-1.3``. An earlier version
+of this record gave 3.5 and 3.9 um, which no run of these layouts
+measured.
 
 Timing
 ------

@@ -224,6 +224,21 @@ parasitics, one session a mode and corner.
      - 6,257.8
      - 43,718
      - 63%
+   * - eco-1.4, release 1.4's metal-only ECO on both 1.3 layouts (``runs/eco-1.4.rst``)
+     - 7d9ecc2
+     - final, from the 1.3 final databases
+     - +21.2 and +12.7 (sign-off)
+     - 0
+     - +8.7 and +12.2 (sign-off)
+     - 31 nets routed alone
+     - 0
+     - 8,572.9 and 6,257.8
+     - as 1.3
+     - as 1.3
+
+The record lanes2-setup-1.3 traces the two-lane slice's worst setup path
+at the stream inputs through releases 1.2 and 1.3 to its cause, in timing
+sessions on the sign-off netlists (``runs/lanes2-setup-1.3.rst``).
 
 Sign-off runs, each on a frozen copy of a flow run's results:
 
@@ -356,3 +371,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +21.2 (four lanes), +12.6 (two lanes)
      - +8.7, +12.2
      - none (``runs/signoff-release-1.3.rst``, 56 minutes)
+   * - signoff-record-1.4, both ECO configurations, 2.5 minutes apart, with --record
+     - 770ca3e, layouts of run eco-1.4 (``runs/signoff-record-1.4.rst``)
+     - PASS, 31 passed each; own scripts 10 of 10 on both ECO layouts
+     - +21.2 (four lanes), +12.7 (two lanes)
+     - +8.7, +12.2
+     - none
