@@ -645,7 +645,8 @@ script were written. Rows E1 to E3 are its findings.
        access through the release and checks PSLVERR from the first edge
        after the internal release, with the planted fault
        ``unmapped_without_reset`` seen failing on it at both lane counts,
-       and sign-off's equiv and rtl checks on both ECO netlists
+       and sign-off's equiv and rtl checks on both ECO netlists, all passed
+       in run ``signoff-record-1.4``
    * - E2
      - At four lanes the APB column (x 1 to 19 um, y 107 to 149 um) is
        boxed in by the kernel table to the south and bank 0 of lane 0 to
@@ -662,7 +663,10 @@ script were written. Rows E1 to E3 are its findings.
      - sign-off's frozen check on both ECO layouts (base layers, ports,
        pins, pin order, outline, clock tree, and M7 to M9 with V6 to V8
        held), its goals of no cell added, removed, moved or resized, and
-       the run record's list of changed layers
+       the run record's list of changed layers: in run
+       ``signoff-record-1.4`` 12 of 12 frozen items and 0 cells changed on
+       both layouts, and shapes changed on M1 to M6 and V1 to V5 only
+       (``runs/eco-1.4.rst``)
    * - E3
      - Besides the ten-bit decode, the term needs the idle state and the
        reset, about 13 to 17 two-input joins, and one spare group gives at
@@ -674,4 +678,7 @@ script were written. Rows E1 to E3 are its findings.
        nearest the PSLVERR register first.
      - the run record's table of spare cells used, with their places,
        distances and wire lengths, and setup at SS and hold at FF of the
-       changed path in both modes
+       changed path in both modes (``runs/eco-1.4.rst``): four groups at
+       each lane count, the fourth 46 and 59 um from the PSLVERR register,
+       setup +9,169 and +8,858 ps at SS and hold +112.4 and +130.2 ps at FF
+       in the functional mode

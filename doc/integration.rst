@@ -11,13 +11,17 @@ behind it in *wsg_slice specification*.
 Views
 =====
 
-The repository builds release 1.3 of both macros (see Release 1.3 below).
-``make views`` builds every view of ``wsg_slice`` into
-``build/flow/base/views/``, and ``make lanes2-views`` those of
-``wsg_slice_lanes2`` into ``build/flow/lanes2/views/``. The LEF and the two
-Liberty models of each are also committed under ``views/``, and sign-off
-checks that they equal the ones that make builds. The GDS, netlist, SPEF and
-SDC are built only. Releases 1.1 and 1.2 are no longer built here.
+The repository builds release 1.4 of both macros (see Release 1.4 below)
+and release 1.3, from whose layouts the 1.4 ECO starts. ``make eco-views``
+builds every view of release 1.4 of ``wsg_slice`` into
+``build/flow/base/views-eco/``, and ``make lanes2-eco-views`` those of
+``wsg_slice_lanes2`` into ``build/flow/lanes2/views-eco/``. The LEF and the
+two Liberty models of each are also committed under ``views/``, and
+sign-off checks that they equal the ones that make builds. The GDS, netlist,
+SPEF and SDC are built only. ``make views`` and ``make lanes2-views`` build
+release 1.3's views into ``build/flow/base/views/`` and
+``build/flow/lanes2/views/``, and its Liberty models are kept in
+``views/released/``. Releases 1.1 and 1.2 are no longer built here.
 *wsg_slice releases* says how each is rebuilt from its own commit.
 
 .. list-table::
@@ -477,6 +481,64 @@ their headers, at release 1.2 for example 227.75 ps (late) and 193.03 ps
 (early) at SS at the ``clk`` reference register. The chip's tree balances
 to those arrivals as for the four-lane slice. Its measured power, drop,
 latency and port slack are in the README.
+
+Release 1.4
+===========
+
+Release 1.4 of both macros ends an APB transfer to an unmapped address with
+PSLVERR 1. Every transfer, read or write, to a word outside 0x000 to 0x024
+and 0x040 to 0x060 still takes one wait state, returns PRDATA 0 and has no
+effect, but now ends with PSLVERR 1 together with PREADY, so that the
+interconnect can pass a decode error to software (*wsg_slice interface*,
+section Unmapped addresses). Releases 1.0 to 1.3 answered it with PSLVERR 0.
+Mapped addresses answer as before, and PSLVERR is still 1 only together
+with PREADY, across an APB reset too.
+
+The change was made in metal on the routed 1.3 layouts, with the 1.3 spare
+cells, and leaves the base layers as they were. Nothing else that the chip
+sees changes: the footprint, pins, ports, clocks, modes, constraints, port
+budgets, latencies, throughput and power are those of release 1.3, and the
+LEF of each macro is byte for byte the 1.3 LEF. The Liberty models are
+written again from the ECO layouts, whose extracted parasitics differ from
+1.3's on the changed nets and their neighbours, so their tables differ in
+points and values and a chip built with 1.3's models should take 1.4's.
+Each is held to flat timing of its own layout by the project's view check
+(record ``signoff-record-1.4``). Shapes changed on M1 to M6 and V1 to V5
+only, and none on M7 to M9.
+
+Spare cells used and left
+-------------------------
+
+The decode and the AND-OR took 13 spare cells of four groups in each macro.
+These cells now carry logic and must not be reused:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - groups used
+     - cells used in each group
+     - left in those groups
+   * - ``wsg_slice``
+     - ``spare_35``, ``spare_14``, ``spare_53``, ``spare_2``
+     - all of inverter, NAND2, NOR2 and AO22 in ``spare_35`` and
+       ``spare_14``, NAND2, NOR2 and AO22 in ``spare_53``, NAND2 and NOR2 in
+       ``spare_2``
+     - every buffer and flop, the inverter of ``spare_53``, the inverter and
+       AO22 of ``spare_2``
+   * - ``wsg_slice_lanes2``
+     - ``spare_2``, ``spare_38``, ``spare_13``, ``spare_11``
+     - all of inverter, NAND2, NOR2 and AO22 in ``spare_2`` and
+       ``spare_38``, NAND2, NOR2 and AO22 in ``spare_13``, NAND2 and NOR2 in
+       ``spare_11``
+     - every buffer and flop, the inverter of ``spare_13``, the inverter and
+       AO22 of ``spare_11``
+
+Every other group is whole: 68 of 72 at four lanes and 56 of 60 at two. The
+nearest whole groups to the APB unit are ``spare_33`` (64 um from the
+PSLVERR register) at four lanes and ``spare_26`` (64 um) at two, so a later
+change in the APB unit will need longer wires than this one did. The
+record ``runs/eco-1.4.rst`` gives every cell used, its place and its nets.
 
 Release 1.3
 ===========

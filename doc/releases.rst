@@ -3,12 +3,13 @@ wsg_slice releases
 ==================
 
 Releases 1.0 and 1.1 are of the four-lane macro ``wsg_slice``, release
-1.2 adds the two-lane macro ``wsg_slice_lanes2``, and release 1.3 gates the
-bank clocks of both. The four-lane RTL now
-holds release 1.1's PSLVERR gate itself, so later commits no longer build
-the 1.0 layout or the ECO on it. Each release is rebuilt from its own
-commit instead, as its section below shows, and its run records stay in
-``runs/``.
+1.2 adds the two-lane macro ``wsg_slice_lanes2``, release 1.3 gates the
+bank clocks of both, and release 1.4 is a metal-only ECO on both 1.3
+layouts. The four-lane RTL holds release 1.1's PSLVERR gate itself, so
+later commits no longer build the 1.0 layout or the ECO on it. Main builds
+release 1.3 of both macros, from whose layouts the 1.4 ECO starts, and
+release 1.4. Earlier releases are rebuilt from their own commits, as their
+sections below show, and their run records stay in ``runs/``.
 
 Every rebuild starts from a fresh clone checked out at the release commit,
 with the locked originals beside it as for any sign-off run. ``make
@@ -16,6 +17,80 @@ release`` then builds the layouts and views of that commit and runs its
 sign-off configurations under the release bars, followed by the project's
 own scripts and view checks. The runs' figures must lie within the record
 that the commit holds in ``runs/signoff.csv``.
+
+Release 1.4
+===========
+
+Release 1.4 is named here by its commit once a clean checkout of it has
+passed ``make release``. It ships both macros with one change
+of behaviour: an APB transfer to an unmapped address ends with PSLVERR 1
+(*wsg_slice interface*, section Unmapped addresses). The base layers of the
+1.3 macros are taken as committed to masks, so the change is a metal-only
+ECO on the routed 1.3 databases, made with 13 spare cells of four groups in
+each macro and routed on M1 to M6 (``runs/eco-1.4.rst``). Footprint, pins,
+LEF, ports, clocks, modes, constraints, budgets, latencies, throughput and
+power are those of release 1.3. The RTL and bench changes are patches in
+``eco/`` that make applies to a copy of the sources, and ``rtl/`` and
+``tb/`` are those of release 1.3.
+
+Run ``signoff-record-1.4`` recorded both ECO configurations with SIGNOFF
+PASS (31 checks each, ``runs/signoff-record-1.4.rst``): 0 cells added,
+removed, moved or resized, 31 nets rerouted, no shape changed on M7 to M9
+or V6 to V8, and the patched bench passing on the patched RTL and failing
+on the 1.3 RTL. Its figures equal the 1.3 record but for 2 uW of power,
+the wire of the 31 nets and about 0.1 ps of slack, each explained in
+``runs/eco-1.4.rst``.
+
+What ships
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL and bench changes, applied by make to a copy in ``build/eco/src``
+     - ``eco/unmapped_rtl.patch``, ``eco/unmapped_bench.patch``
+   * - the ECO, by query on each 1.3 final database
+     - ``eco/unmapped.tcl``, ``eco/route.tcl``, ``eco/splice.py``,
+       ``eco/finish.tcl`` (``make eco``, ``make lanes2-eco``)
+   * - LEF (unchanged from 1.3) and Liberty at SS and FF of both macros,
+       generated from the ECO layouts
+     - ``views/wsg_slice.lef``, ``views/wsg_slice_ss.lib``,
+       ``views/wsg_slice_ff.lib``, ``views/wsg_slice_lanes2.lef``,
+       ``views/wsg_slice_lanes2_ss.lib``, ``views/wsg_slice_lanes2_ff.lib``
+   * - GDS, netlist, SPEF and plain SDC for each mode and corner
+     - built by ``make eco-views`` and ``make lanes2-eco-views`` into
+       ``build/flow/base/views-eco`` and ``build/flow/lanes2/views-eco``
+   * - sign-off configurations
+     - ``signoff/wsg_slice_eco.toml`` and ``signoff/wsg_slice_lanes2_eco.toml``
+
+Rebuilding release 1.4
+----------------------
+
+::
+
+   git clone REPOSITORY wsg-1.4
+   cd wsg-1.4
+   git checkout --detach COMMIT
+   make release
+
+This builds both 1.3 layouts, the ECO on each and all views, runs the four
+sign-off configurations under the release bars (the 1.3 pair side by side,
+then the ECO pair), and then the own scripts and view checks on all four
+layouts.
+
+Release 1.3 from main
+---------------------
+
+Main still builds release 1.3 of both macros, since the ECO starts from
+those layouts, and ``signoff/wsg_slice.toml`` and
+``signoff/wsg_slice_lanes2.toml`` sign them off as before. Their Liberty
+models are kept as ``views/released/wsg_slice-1.3_ss.lib`` and the like,
+and their LEFs are the files in ``views/``, which the ECO leaves unchanged.
+``make release`` at a later commit rebuilds them and holds their figures
+to the 1.3 rows of ``runs/signoff.csv``. Release 1.3 as shipped is also
+rebuilt from its own commit, as below.
 
 Release 1.3
 ===========
