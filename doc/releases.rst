@@ -21,8 +21,7 @@ that the commit holds in ``runs/signoff.csv``.
 Release 1.4
 ===========
 
-Release 1.4 is named here by its commit once a clean checkout of it has
-passed ``make release``. It ships both macros with one change
+Release 1.4 is commit 912bd1e. It ships both macros with one change
 of behaviour: an APB transfer to an unmapped address ends with PSLVERR 1
 (*wsg_slice interface*, section Unmapped addresses). The base layers of the
 1.3 macros are taken as committed to masks, so the change is a metal-only
@@ -72,13 +71,20 @@ Rebuilding release 1.4
 
    git clone REPOSITORY wsg-1.4
    cd wsg-1.4
-   git checkout --detach COMMIT
+   git checkout --detach 912bd1e
    make release
 
 This builds both 1.3 layouts, the ECO on each and all views, runs the four
 sign-off configurations under the release bars (the 1.3 pair side by side,
 then the ECO pair), and then the own scripts and view checks on all four
-layouts.
+layouts. In run ``signoff-release-1.4``, the last to do so, it took 93
+minutes: SIGNOFF PASS for all four (31 checks for each 1.3 configuration,
+32 for each ECO configuration, record 79 of 79 in each), own scripts 10 of
+10 on each layout, the ECO DEFs and the four-lane 1.3 DEF as recorded, the
+two-lane 1.3 DEF as recorded but for its first comment line, and the views
+equal to those in ``views/`` and ``views/released/``
+(``runs/signoff-release-1.4.rst``). The commits after 912bd1e change only
+records and documents.
 
 Release 1.3 from main
 ---------------------

@@ -554,7 +554,10 @@ EQUIVALENT to the patched RTL in 20 s and 8 s. The 1.3 netlist against the
 patched RTL is NOT-EQUIVALENT at ``apb_pslverr``, as it must be.
 
 The patched bench passed its twelve runs (16 items with the planted
-checks) at both lane counts, and both planted faults failed it: the 1.3
+checks) at both lane counts on the patched RTL, and sign-off's gate-level
+check ran all twelve, ``test=unmapped`` among them, on the patched
+synthesis and on the ECO netlist from three random start states and from
+all ones, and all passed. Both planted faults failed the bench: the 1.3
 RTL in ``test=registers`` and the unreset term with ``apb_pslverr 1
 without apb_pready``. Coverage is 100% of 760 lines and 303 branches at
 four lanes and 758 of 760 and 301 of 302 at two, as at 1.3, and the

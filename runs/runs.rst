@@ -377,3 +377,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +21.2 (four lanes), +12.7 (two lanes)
      - +8.7, +12.2
      - none
+   * - signoff-release-1.4, all four configurations, the 1.3 pair then the ECO pair
+     - rebuilt from a clean checkout of 912bd1e, release bars
+     - PASS, 31 passed for each 1.3 configuration and 32 for each ECO configuration, record 79 of 79 each; own scripts 10 of 10 on each layout
+     - +21.2 (four lanes), +12.7 (two lanes, ECO)
+     - +8.7, +12.2
+     - none (``runs/signoff-release-1.4.rst``, 93 minutes)
