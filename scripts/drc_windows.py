@@ -5,9 +5,10 @@ usage: drc_windows.py --gds LAYOUT.gds [--csv FILE] [--map] RUN_FOLDER...
 
 Each RUN_FOLDER is the --out folder of a sign-off run with drc. The deck
 runs on clips of the GDS, one a window, with a small halo. A clip is placed
-in the grid of windows as the one window whose clip holds all the markers
-of its report, or, for a clip without markers, as the window that holds
-its cells, counted against the whole layout.
+in the grid of windows as the one window whose clip holds the most of the
+markers of its report, and nearly all of them, or, for a clip without
+such markers, as the window that holds its cells, counted against the
+whole layout.
 Exits 1 while some window has not been judged, and 2 if a run cannot be read
 or two clips of one run land in the same window.
 """
@@ -28,6 +29,8 @@ CELL_BOUNDARY = (100, 0)
 HALO = 0.6
 # a cell's other layers reach a little beyond its boundary
 REACH = 0.5
+# the least share of a clip's markers that its window's reach must hold
+SHARE = 0.95
 
 
 def window_count(run):
@@ -68,37 +71,49 @@ class Layout:
 
 
 def marker_window(path, die, nx, ny):
-    """The window whose clip, halo included, holds every marker of the clip's
-    report, or None when the report has no marker or fits no one window."""
+    """The window whose clip, halo included, holds the markers of the clip's
+    report: the one window whose reach holds the most of them, and at least
+    SHARE of them, or None when the report has no marker or no window
+    qualifies. A rule that measures a whole strap or a wide shape can put a
+    few markers beyond the clip, on the part of the shape that it keeps."""
     report = os.path.splitext(path)[0] + ".lyrdb"
     if not os.path.exists(report):
         return None
     database = rdb.ReportDatabase("")
     database.load(report)
-    extent = kdb.DBox()
+    boxes = []
     for item in database.each_item():
         for value in item.each_value():
             if value.is_box():
-                extent += value.box()
+                boxes.append(value.box())
             elif value.is_polygon():
-                extent += value.polygon().bbox()
+                boxes.append(value.polygon().bbox())
             elif value.is_edge_pair():
-                extent += value.edge_pair().bbox()
+                boxes.append(value.edge_pair().bbox())
             elif value.is_edge():
-                extent += value.edge().bbox()
-    if extent.empty():
+                boxes.append(value.edge().bbox())
+    if not boxes:
         return None
     width = die.width() / nx
     height = die.height() / ny
-    found = []
-    for c in range(nx):
-        for r in range(ny):
-            window = kdb.DBox(die.left + c * width, die.bottom + r * height,
-                              die.left + (c + 1) * width, die.bottom + (r + 1) * height)
-            reach = window.enlarged(HALO + REACH, HALO + REACH)
-            if reach.contains(extent.p1) and reach.contains(extent.p2):
-                found.append((c, r))
-    return found[0] if len(found) == 1 else None
+    margin = HALO + REACH
+    tally = {}
+    for box in boxes:
+        # the columns and rows whose reach holds the box, each side alone
+        columns = range(max(math.ceil((box.right - die.left - margin) / width) - 1, 0),
+                        min(math.floor((box.left - die.left + margin) / width), nx - 1) + 1)
+        rows = range(max(math.ceil((box.top - die.bottom - margin) / height) - 1, 0),
+                     min(math.floor((box.bottom - die.bottom + margin) / height), ny - 1) + 1)
+        for c in columns:
+            for r in rows:
+                tally[(c, r)] = tally.get((c, r), 0) + 1
+    counts = [(inside, cell) for cell, inside in tally.items()]
+    counts.sort(reverse=True)
+    if not counts or counts[0][0] < SHARE * len(boxes):
+        return None
+    if len(counts) > 1 and counts[1][0] == counts[0][0]:
+        return None
+    return counts[0][1]
 
 
 def clip_window(path, total, whole):
