@@ -383,3 +383,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - +21.2 (four lanes), +12.7 (two lanes, ECO)
      - +8.7, +12.2
      - none (``runs/signoff-release-1.4.rst``, 93 minutes)
+   * - eco4-drc-default and 51 seeds, eco2-drc-default and 54 seeds, both ECO configurations, drc only
+     - layouts of ``make eco lanes2-eco`` at 9e41995 (DEFs of run eco-1.4), counted at c17b4f8
+     - PARTIAL, drc passed in each; 316 of 368 and 280 of 330 windows judged, five windows of standard cells never drawn
+     - not run
+     - not run
+     - none (``runs/drc-windows-1.4.rst``)
