@@ -71,7 +71,10 @@ A clip now goes to the window whose reach holds the most of its markers
 and at least 95% of them. The four-lane draws place clip for clip as
 before; the two-lane draw of seed 10 moved one clip from window 11,2 to
 10,2, which its shapes show to be right. The earlier records were counted
-with the earlier form and were not counted again.
+with the earlier form and were not counted again. The new form still
+stops with exit status 2 on a bad input: a copy of seed 27's run with one
+clip and its report put in place of another gave "two clips in window
+(7, 9)".
 
 Results
 =======
