@@ -149,8 +149,9 @@ A beat is transferred on a rising ``clk`` edge where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both 1. Outside reset and the post-reset clear,
 ``s_axis_tready`` falls only when the two-entry input buffer is full. The
 sorter therefore sees a stall of the slice only as back-pressure through that
-buffer. In a long stall up to three accepted beats wait (two in the buffer and
-one in the head's front register) before ``s_axis_tready`` falls.
+buffer. In a long stall up to four accepted beats wait before
+``s_axis_tready`` falls: two in the buffer, one in the head's front register
+and one visibility that the head has started but not yet issued.
 
 .. list-table:: Input beat
    :header-rows: 1
@@ -254,8 +255,7 @@ The first beat of a drain leaves exactly 3 cycles after the drain's first
 bank read, within the 6 cycles that the tile combiner allows. The drain
 starts with that read, which comes 6 cycles after the hazard unit's drain
 command, 5 of them for the tail's flush, so the first beat leaves 9 cycles
-after the command. One retiring layer holds the head for about 512 cycles and a tile
-close for about 1,280.
+after the command.
 
 Hazard stall
 ------------
@@ -323,7 +323,9 @@ Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``presetn`` low for
 8 ``pclk`` cycles. Each clock must run while its reset is low. ``pclk`` must
 also run while ``rst_n`` is low and through the post-reset clear, at least
 until STATUS.CORE_RESET has read 1, because a core transfer waiting on a core
-reset that the APB side never sees does not end.
+reset that the APB side never sees does not end. At other times either clock
+may stop. The core grids and drains without ``pclk``, and a core transfer
+waits while ``clk`` is stopped.
 
 For example, let ``rst_n`` fall between edges 0 and 1, away from edge 1:
 
@@ -357,11 +359,14 @@ finished it just before its reset. The word of a table write cut by
 the write ended with PSLVERR 0.
 
 A core transfer whose setup phase comes after ``rst_n`` has taken effect ends
-with PSLVERR 1 and no effect until STATUS.CORE_RESET reads 0 again. This also
-holds for a transfer that starts in the first ``pclk`` cycle after a
-minimum-length ``rst_n`` rises, while STATUS.CORE_RESET may still read 0,
-because the transfer reaches the core only after the flag is seen. Local
-registers answer as usual throughout.
+with PSLVERR 1 and no effect if it is set up more than two ``pclk`` cycles
+before ``s_axis_tready`` rises after the clear. This also holds for a
+transfer that starts in the first ``pclk`` cycle after a minimum-length
+``rst_n`` rises, while STATUS.CORE_RESET may still read 0, because the
+transfer reaches the core only after the flag is seen. A core transfer set
+up later, until STATUS.CORE_RESET has read 0, may end either way, and takes
+effect exactly when it ends with PSLVERR 0. Local registers answer as usual
+throughout.
 
 A table read that ends with PSLVERR leaves TABLE_RDATA unchanged. A counter
 read that ends normally returns the snapshot taken before the reset.
@@ -383,12 +388,17 @@ Transfers follow APB4 with wait states. ``apb_pprot`` is ignored. PSLVERR
 is 1 only together with PREADY, in every cycle, an APB reset included.
 Release 1.0 of ``wsg_slice`` differed in one cycle: where ``presetn`` took
 effect in the cycle in which a transfer's error was registered, its PSLVERR
-stayed 1 for that cycle while PREADY was already 0. Writes to read-only
-registers are ignored, and reads of the write-only SNAPSHOT and TABLE_CMD
-return 0, both with PSLVERR 0. Byte strobes apply to CTRL, TABLE_ADDR and the two TABLE_WDATA registers, and not
-to SNAPSHOT or TABLE_CMD. A register marked *core* completes only after a
-request to the core and its acknowledge, with PREADY low meanwhile. Such a
-transfer ends with PSLVERR 1 and no effect while STATUS.CORE_RESET is 1.
+stayed 1 for that cycle while PREADY was already 0.
+
+Writes to CTRL, SNAPSHOT and TABLE_CMD and reads of the counters are core
+transfers (marked *core* in the table). Every other access, to these
+registers too, is local. A local register answers with one wait state. A
+core transfer completes only after a request to the core and its
+acknowledge, with PREADY low meanwhile, and around a core reset it can end
+with PSLVERR 1 and no effect (see Resets). Writes to read-only registers are
+ignored, and reads of the write-only SNAPSHOT and TABLE_CMD return 0, both
+with PSLVERR 0. Byte strobes apply to CTRL, TABLE_ADDR and the two
+TABLE_WDATA registers, and not to SNAPSHOT or TABLE_CMD.
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +504,8 @@ transfer ends with PSLVERR 1 and no effect while STATUS.CORE_RESET is 1.
      - 0
      - out-of-contract beats dropped
 
+Bits that the table does not name read 0, and writes to them are ignored.
+
 STATUS has no reset value of its own. Its bits come from the core through a
 two-flop synchronizer in the ``pclk`` domain, so they follow the core two or
 three ``pclk`` edges late.
@@ -528,8 +540,9 @@ Examples of the classification:
   head does in it.
 - Each cycle in load mode adds to STALL_TABLE, unless a drain is running,
   which counts as STALL_DRAIN first.
-- A window advance that retires one layer adds about 512 to STALL_DRAIN, the
-  flush before it included, and a tile close about 1,280.
+- A drain event of n layers (4 for a tile close) adds exactly
+  (n + 1) x 256 + 6 to STALL_DRAIN, 518 for one layer and 1,286 for a tile
+  close.
 - The post-reset clear adds 258 to STALL_CLEAR, 256 writes and two cycles of
   start-up.
 
@@ -572,10 +585,9 @@ release 1.4, every transfer to a word outside them, read or write, ends
 with one wait state, PRDATA 0, no effect on any register or on the core,
 and PSLVERR 1 together with PREADY.
 Such a transfer never goes to the core, so it answers the same way during
-and after a core reset. PSLVERR stays 1 only together with PREADY, also when
-``presetn`` is released while an unmapped access waits in its access phase:
-PSLVERR is then 0 until the transfer's PREADY. Mapped addresses answer as in
-release 1.3.
+and after a core reset. An access held in its access phase while ``presetn``
+is released, mapped or not, is answered as a new transfer once the internal
+reset ends.
 
 Releases 1.0 to 1.3 answered an unmapped transfer in the same cycle with
 PRDATA 0 and no effect, but with PSLVERR 0, so software saw a read of 0 and

@@ -367,9 +367,10 @@ visibility mixes old and new coefficients. Drains, the post-reset clear and
 the input buffer go on in load mode.
 
 A table load costs four APB writes a word (TABLE_ADDR, the two TABLE_WDATA
-halves and TABLE_CMD). Three are plain two-cycle transfers and TABLE_CMD waits
-for the core, so we estimate about 110 ns a word. Reloading the 192 used words
-then keeps the head stopped for about 21 us, or 30,000 core cycles.
+halves and TABLE_CMD). Three are local transfers of three ``pclk`` cycles,
+and TABLE_CMD, which waits for the core, takes about ten, so a word takes
+about 190 ns. Reloading the 192 used words then keeps the head stopped for
+about 37 us, or 52,000 core cycles.
 
 The table's clock is gated, open only in cycles with a read or an APB access,
 to keep it within its 1 mW budget (see Power plan).
@@ -387,8 +388,8 @@ at most five cycles. The drain unit then reads a retiring layer in 256
 consecutive cycles, one word from each of the slot's four banks a cycle, and
 clears it with 256 writes of zero. The clear of one layer overlaps the reads
 of the next, which lie in another slot, so the beats of successive layers
-follow each other without a gap. With n retiring layers the head waits
-(n + 1) x 256 cycles plus the flush, which gives 512 for one layer and 1,280
+follow each other without a gap. With n retiring layers (4 for a tile close)
+the head waits exactly (n + 1) x 256 + 6 cycles, 518 for one layer and 1,286
 for a tile close.
 
 For example, with B = 10 a beat with w first 12 retires layers 10 and 11. They
@@ -1541,9 +1542,9 @@ tile holds 320 visibilities over five consecutive w firsts, 64 per w step,
 with u and v cells drawn uniformly from 0 to 24, so that every footprint
 stays inside the tile. A layer stays resident for four w steps and gathers
 4 x 64 = 256 footprints, about 16 updates for each cell of its 32 x 32 grid,
-before it drains. Each w step then retires one layer, 512 cycles of drain
+before it drains. Each w step then retires one layer, 518 cycles of drain
 against 64 x 32 = 2,048 active cycles, and the close drains the last four in
-1,280 cycles, so drains take about a quarter of the time. No hazard is
+1,286 cycles, so drains take about a quarter of the time. No hazard is
 forced. With independent positions, v(n+1) = v(n) + 7 holds for 18/625 of
 the pairs and the columns overlap in about half of those, so we expect about
 0.036 hazard cycles a visibility. The kernel table (40 words) is loaded over
