@@ -28,8 +28,6 @@ case $top in
     export SRAM_WINDOWS="u_lane_[01].u_bank_[0-3].u_ram 3 35
       u_lane_[01].g_second_slot.u_bank_[4-7].u_ram 3 35
       u_kernel.u_table.u_ram -25 35"
-    export XCHECK_TOP=$top
-    export XCHECK_DIR=${XCHECK_DIR:-$out/xcheck}
     ;;
   *)
     echo "FAIL setup (no settings for a top named $top)"
@@ -37,6 +35,12 @@ case $top in
     ;;
 esac
 export DESIGN_NAME=$top
+
+# The reset check simulates in a folder under $out, whatever the caller's
+# environment says, because make signoff runs the own checks of all four
+# layouts side by side.
+export XCHECK_TOP=$top
+export XCHECK_DIR=$out/xcheck
 
 passed=0
 failed=0
