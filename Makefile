@@ -352,10 +352,12 @@ LANES2_ECO_FLOW = $(FLOW_MAKE) \
     FLOW_VARIANT=eco \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
+# CI evaluates these sums in two makes side by side, so each writes a file
+# of its own and renames it into place.
 define eco_sum
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@sha256sum $(1) | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 .PHONY: eco eco-src eco-synth eco-layout lanes2-eco-layout eco-views lanes2-eco lanes2-eco-views eco-check-views lanes2-eco-check-views \
