@@ -172,6 +172,16 @@ bench:
 early: $(RESULTS)/3_place.def
 	signoff run signoff/wsg_slice.toml -j $(THREADS) --early $<
 
+# Four-lane netlists with one fault of tests/cases planted in the RTL, for
+# the tests of our own checks (tests/checks/run.sh)
+CHECK_FAULTS := build/checks/faults
+$(CHECK_FAULTS)/%/wsg_slice.v: tests/cases/%.patch $(RTL) $(SYNTH_TOP_SCRIPT) constraints/func.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)/src
+	cp -r rtl constraints $(@D)/src/
+	patch -s -p1 -d $(@D)/src/rtl < $<
+	$(call synthesize_in,$(@D)/src,$(CURDIR)/$(@D),wsg_slice)
+
 # The final stage writes the netlist beside the database.
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
 

@@ -1,8 +1,9 @@
 #!/bin/sh
 # Runs each of the project's own checks on the real design and on a copy with
 # one fault. The good run must not fail the item and the faulty one must.
-# Arguments pick the groups (floorplan floorplan_lanes2 xcheck vt timing views
-# own_lanes2), all by default.
+# Arguments pick the groups (floorplan floorplan_lanes2 xcheck xcheck_pair vt
+# timing views own_lanes2), all by default. OWN_CHECKS names another copy of
+# scripts/own_checks.sh to run.
 
 cd "$(dirname "$0")/../.." || exit 1
 
@@ -16,7 +17,8 @@ out=build/checks/bad
 mkdir -p "$out"
 views=${VIEWS_DIR:-build/flow/base/views}
 lanes2_results=${LANES2_RESULTS:-build/flow/lanes2/results/asap7/wsg_slice_lanes2/base}
-groups=${*:-floorplan floorplan_lanes2 xcheck vt timing views own_lanes2}
+own_checks=${OWN_CHECKS:-scripts/own_checks.sh}
+groups=${*:-floorplan floorplan_lanes2 xcheck xcheck_pair vt timing views own_lanes2}
 passed=0
 failed=0
 
@@ -123,7 +125,7 @@ CASES
     expect lanes2_chain_swapped 'scan_clocks ' "$good" "$out/lanes2_chain_swapped.log"
     ;;
   xcheck)
-    tests/xcheck/run.sh >"$out/xcheck_good.log" 2>&1
+    XCHECK_DIR=$out/xcheck_good tests/xcheck/run.sh >"$out/xcheck_good.log" 2>&1
     rm -rf "$out/rtl"
     cp -r rtl "$out/rtl"
     if patch -s -d "$out/rtl" -p1 <tests/cases/drain_no_reset.patch >"$out/xcheck_patch.log" 2>&1; then
@@ -132,6 +134,30 @@ CASES
     else
       fail "drain_no_reset: the patch no longer applies to rtl/wsg_drain.sv"
     fi
+    ;;
+  xcheck_pair)
+    # The reset check of two four-lane netlists started together, as make
+    # signoff starts those of the 1.3 and 1.4 layouts, one of them
+    # synthesized with the drain's reset taken out. Runs that share a folder
+    # clash only where they overlap, so the pair runs three times.
+    need "$netlist" || continue
+    faulty=build/checks/faults/drain_no_reset/wsg_slice.v
+    if ! make --no-print-directory "$faulty" THREADS=2 >"$out/xcheck_pair_synth.log" 2>&1; then
+      fail "xcheck_pair: no netlist with the fault (see $out/xcheck_pair_synth.log)"
+      continue
+    fi
+    pair=$out/xcheck_pair
+    rm -rf "$pair"
+    mkdir -p "$pair/good" "$pair/faulty"
+    ln -s "$(realpath "$netlist")" "$pair/good/6_final.v"
+    ln -s "$(realpath "$faulty")" "$pair/faulty/6_final.v"
+    for round in 1 2 3; do
+      for side in good faulty; do
+        ONLY=reset_xcheck "$own_checks" "$pair/$side" "$pair/$side.$round" >"$pair/$side.$round.log" 2>&1 &
+      done
+      wait
+      expect "xcheck_pair_$round" 'reset_xcheck' "$pair/good.$round.log" "$pair/faulty.$round.log"
+    done
     ;;
   vt)
     need "$placed_def" || continue
@@ -190,7 +216,7 @@ CASES
       "$views2/wsg_slice_lanes2_ss.lib" || continue
     mkdir -p "$bad"
     good=$bad/good
-    ONLY="endpoints sram_clock views" scripts/own_checks.sh "$lanes2_results" "$good" "$views2" wsg_slice_lanes2 \
+    ONLY="endpoints sram_clock views" "$own_checks" "$lanes2_results" "$good" "$views2" wsg_slice_lanes2 \
       >"$good.log" 2>&1
 
     views_copy "$bad/stall_copy_renamed" "$lanes2_results"
@@ -198,7 +224,7 @@ CASES
       rm "$bad/stall_copy_renamed/$file"
       sed -f tests/cases/stall_copy_renamed.sed "$lanes2_results/$file" >"$bad/stall_copy_renamed/$file"
     done
-    ONLY=endpoints scripts/own_checks.sh "$bad/stall_copy_renamed" "$bad/stall_copy_renamed.run" "$views2" \
+    ONLY=endpoints "$own_checks" "$bad/stall_copy_renamed" "$bad/stall_copy_renamed.run" "$views2" \
       wsg_slice_lanes2 >"$bad/stall_copy_renamed.log" 2>&1
     expect lanes2_stall_copy_renamed 'stall_registers ' "$good/endpoints.log" "$bad/stall_copy_renamed.run/endpoints.log"
     expect lanes2_broadcast_lane_renamed 'broadcast_lanes ' "$good/endpoints.log" \
@@ -208,7 +234,7 @@ CASES
     rm "$bad/sram_clock_on_root/6_final.v"
     tclsh tests/cases/sram_clock_on_root.tcl "$lanes2_results/6_final.v" "$bad/sram_clock_on_root/6_final.v" \
       u_lane_1.g_second_slot.u_bank_6.u_ram
-    ONLY=sram_clock scripts/own_checks.sh "$bad/sram_clock_on_root" "$bad/sram_clock_on_root.run" "$views2" \
+    ONLY=sram_clock "$own_checks" "$bad/sram_clock_on_root" "$bad/sram_clock_on_root.run" "$views2" \
       wsg_slice_lanes2 >"$bad/sram_clock_on_root.log" 2>&1
     expect lanes2_sram_clock_on_root 'sram_clock +u_lane_1\.g_second_slot\.u_bank_6\.u_ram:' "$good/sram_clock.log" \
       "$bad/sram_clock_on_root.run/sram_clock.log"
@@ -217,7 +243,7 @@ CASES
     rm "$bad/views/wsg_slice_lanes2.lef" "$bad/views/wsg_slice_lanes2_ss.lib"
     sed -f tests/cases/lef_macro_renamed.sed "$views2/wsg_slice_lanes2.lef" >"$bad/views/wsg_slice_lanes2.lef"
     sed -f tests/cases/liberty_cell_renamed.sed "$views2/wsg_slice_lanes2_ss.lib" >"$bad/views/wsg_slice_lanes2_ss.lib"
-    FLAT_TABLES=$good/views ONLY=views scripts/own_checks.sh "$lanes2_results" "$bad/views.run" "$bad/views" \
+    FLAT_TABLES=$good/views ONLY=views "$own_checks" "$lanes2_results" "$bad/views.run" "$bad/views" \
       wsg_slice_lanes2 >"$bad/views.log" 2>&1
     expect lanes2_lef_macro_renamed 'lef_size ' "$good/views.log" "$bad/views.run/views.log"
     expect lanes2_liberty_cell_renamed 'liberty_ss +no table' "$good/views.log" "$bad/views.run/views.log" optional
