@@ -389,3 +389,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - not run
      - not run
      - none (``runs/drc-windows-1.4.rst``)
+   * - xcheck-folders, own reset check only, on all four layouts
+     - layouts of ``make eco lanes2-eco`` at 6458590, own-check script at 2c830c5
+     - reset_xcheck PASS on each, the four-lane pair side by side, each in its own folder
+     - not run
+     - not run
+     - none (``runs/xcheck-folders.rst``)
