@@ -190,14 +190,14 @@ module wsg_drain #(
   end
 
   // The first beat of a drain leaves three cycles after the drain's first bank
-  // read, against the six that the tile combiner allows. The post-reset clear
-  // reads nothing and sends no beat.
+  // read. The post-reset clear reads nothing and sends no beat.
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(rst_n, 3) |-> ($rose(m_drain_valid) == $past($rose(|lane_read_q), 3)))
     else $error("first drain beat not three cycles after the drain's first bank read");
 
-  // The first bank read comes six cycles after the start, five of them for the
-  // tail's flush, so a beat leaves nine cycles after the hazard unit's command.
+  // The first bank read comes six cycles after the drain starts, five of them
+  // for the tail's flush, so the first beat leaves nine cycles after the start,
+  // three more than the tile combiner allows.
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(rst_n, 6) |-> ($rose(|lane_read_q) == $past(start, 6)))
     else $error("first drain read not six cycles after the drain's start");
