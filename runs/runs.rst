@@ -395,3 +395,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - not run
      - not run
      - none (``runs/xcheck-folders.rst``)
+   * - drain-first-beat, own drain latency check only, RTL at both lane counts
+     - RTL of a599f2b, and the same with ``tests/cases/drain_flush_short.patch``, check of 73807b1
+     - drain_first_beat FAIL on the RTL, first beat 9 cycles after the drain command in all 278 and 230 drains; PASS on the patch at 5 cycles
+     - not run
+     - not run
+     - drain_first_beat (``runs/drain-first-beat.rst``)
