@@ -531,7 +531,8 @@ equiv-lanes2-eco: $(ECO_BUILD)/synth-lanes2/wsg_slice_lanes2.v
 # Sign-off: the command's whole run on the 1.3 layouts of both macros and on
 # their 1.4 ECO layouts, two side by side with SIGNOFF_THREADS each (1.3
 # first, since the ECOs start from its layouts), then the project's own
-# scripts on all four layouts; all must pass. The views are built first,
+# scripts on all four layouts and the first drain beat check on the RTL of
+# both; all must pass. The views are built first,
 # since sign-off holds the committed ones to them. RECORD=1 also writes the
 # runs' figures to runs/signoff.csv. These rules come last, since they name
 # every level's files.
@@ -569,6 +570,9 @@ run_signoff = status=0; mkdir -p build/signoff-logs; \
 	  wsg_slice_lanes2_eco & p4=$$!; \
 	for pid in $$p1 $$p2 $$p3 $$p4; do wait $$pid || status=1; done; \
 	for log in $(2) $(2)-lanes2 $(2)-eco $(2)-lanes2-eco; do cat build/signoff-logs/own-$$log.log; done; \
+	DRAIN_LATENCY_BUILD=build/drain_latency/$(2) tests/drain_latency/run.sh \
+	  > build/signoff-logs/drain-latency-$(2).log 2>&1 || status=1; \
+	tail -n 1 build/signoff-logs/drain-latency-$(2).log; \
 	exit $$status
 
 signoff: $(SIGNOFF_INPUTS)
