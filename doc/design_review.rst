@@ -9,9 +9,9 @@ and *wsg_slice interface*, and the test or run that covers it. Rows R1 to R13
 come from the first check of the plan and R14 to R18 from a second one. R19
 and R20 were found while the specification was written, and R21 to R24 by the
 first layout and sign-off runs and by the testbench. R25 to R32 come from a
-reading of the signed-off work before release, and R33 to R36 from a
-reading of release 1.0. Rows D1 to D5, in their own table below, come
-from the check of the two-lane derivative and its closure, rows P1 to P5
+reading of the signed-off work before release, R33 to R36 from a reading of
+release 1.0 and R37 from a reading of release 1.4. Rows D1 to D5, in their
+own table below, come from the check of the two-lane derivative and its closure, rows P1 to P5
 from the check of release 1.3's gated bank clocks, and rows E1 to E3 from
 the check of release 1.4's metal-only ECO. Bench runs are named by
 their ``+test`` argument (specification, section Verification and sign-off).
@@ -297,8 +297,8 @@ their ``+test`` argument (specification, section Verification and sign-off).
      - serious
      - RTL assertions in the lanes and the drain unit, and the same rules at
        the SRAM model's pins and the east port, which also run on the
-       netlists. The drain starts with its first bank read, 6 cycles after
-       the hazard unit's command; its first beat leaves 3 cycles later.
+       netlists. The first bank read comes 6 cycles after the drain starts
+       and the first beat 3 cycles after that read.
      - every bench run; sign-off's fault runs with one extra register stage
        in the write-back and in the east path
    * - R28
@@ -388,6 +388,19 @@ their ``+test`` argument (specification, section Verification and sign-off).
      - The integration notes give the fanout that the repair left (at most
        64 loads) and why the chip needs no limit at the slice's pins.
      - integration notes, Constraints
+   * - R37
+     - A drain event reaches P9 in cycle t and the head stops. The tail
+       flushes in t+1 to t+5, the first bank read is in t+6 and the first
+       beat leaves in t+9, at both lane counts, against at most 6 cycles
+       after the drain starts. The documents had counted the 6 from the
+       first bank read.
+     - serious
+     - None in this architecture. The last read, in t, is written back in
+       t+5 and the write-backs hold each bank pair on alternate cycles until
+       then, so a beat can leave no earlier than t+8. The miss stands in
+       ``signoff/pending``, and the documents count from the drain's start.
+     - ``tests/drain_latency/run.sh``, which fails on the design and passes
+       on ``tests/cases/drain_flush_short.patch``
 
 The check also worked through cases that hold. Only row 7 of a visibility can
 meet row 0 of its successor, with a hold of 0, 2 or 4 cycles (all u and v
@@ -395,7 +408,7 @@ pairs enumerated). The read-modify-write has no bank conflict under the phase
 rule. The arithmetic widths fit, since the weighted visibility needs 17 bits
 and the lane product 23. The stall, broadcast, drain and port budgets close at
 SS with room, and the first drain beat reaches the port three cycles after its
-read. Without the early SRAM clock, hold at the SRAM inputs at FF is short by
+read (but nine after the drain starts, row R37). Without the early SRAM clock, hold at the SRAM inputs at FF is short by
 about 10 to 25 ps per input, depending on the driving flop, and the
 specification's section SRAM hold at FF shows how the early clock recovers it.
 

@@ -251,11 +251,12 @@ alone, whatever the stalls, APB traffic or timing. The one thing that timing
 decides is which table state a visibility in flight at the start of load mode
 uses (see Table access).
 
-The first beat of a drain leaves exactly 3 cycles after the drain's first
-bank read, within the 6 cycles that the tile combiner allows. The drain
-starts with that read, which comes 6 cycles after the hazard unit's drain
-command, 5 of them for the tail's flush, so the first beat leaves 9 cycles
-after the command.
+A drain starts when the hazard unit stops the head for it, in the cycle in
+which the drain event reaches issue stage P9. Its first bank read comes 6
+cycles later, 5 of them for the tail's flush, and its first beat leaves
+exactly 3 cycles after that read, so 9 cycles after the drain starts. The
+requirements allow at most 6, which this design misses (see the README's
+open points).
 
 Hazard stall
 ------------
@@ -629,8 +630,8 @@ long after the write-back 5 cycles behind each read.
 
 The drain beats are the same as at four lanes for the same sequence of
 accepted beats and the same table, and the drain keeps its latencies: the
-first beat leaves exactly 3 cycles after the drain's first bank read, which
-comes 6 cycles after the hazard unit's drain command. Stalls of the other
+first bank read comes 6 cycles after the drain starts and the first beat
+exactly 3 cycles after that read, 9 after the start. Stalls of the other
 causes count as at four lanes. ``s_axis_tready`` follows the same rules,
 but the input buffer is popped at most once per 64 cycles, so under the same
 stream it is low more often and the same beats leave east later.

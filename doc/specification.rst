@@ -396,10 +396,19 @@ For example, with B = 10 a beat with w first 12 retires layers 10 and 11. They
 leave as 512 beats, layer 10 first, while slots 2 and 3 are cleared to become
 layers 14 and 15. B becomes 12 and the beat is then gridded.
 
-The first beat path is a bank read, the holding register in the lane's channel
-and one more register in the east column. A beat is therefore on the port
-three cycles after the drain's first read, against the six cycles that the
-tile combiner allows.
+The drain's first bank read comes six cycles after the drain starts, five
+of them for the flush, and the beat path adds three: the bank read, the
+holding register in the lane's channel and one more register in the east
+column. The first beat therefore leaves 9 cycles after the drain starts,
+against the 6 that the requirements allow. The last read before the head
+stops, in the start cycle t, is written back in t+5, and until then the
+write-backs take each bank pair on alternate cycles, so a read of all four
+banks can come no earlier than t+6 and its beat no earlier than t+8, even
+without the holding register. Reaching 6 would take reading the first two
+addresses pair by pair between the write-backs and a direct path from the
+SRAM outputs to the east registers, and would put the first beat 4 cycles
+after the first read, where the testbench's east port check is built for
+exactly 3. The miss stands in ``signoff/pending``.
 
 After the core reset the drain unit writes zero to all sixteen banks at once,
 256 cycles with TREADY low.
@@ -1443,6 +1452,13 @@ first read at the bank pins. Both use only pins and ports, so they run on
 the netlists too. Each check was seen to fail on a copy with one extra
 register stage (sign-off's fault runs).
 
+The latency that the requirements limit runs from the drain's start to its
+first beat. ``tests/drain_latency/run.sh`` binds a counter of it into the
+RTL at both lane counts and fails on any drain over 6 cycles. It measures 9
+on every drain of the ``drain``, ``drop`` and ``core_reset`` runs, so it
+fails, and it passes at 5 on ``tests/cases/drain_flush_short.patch``, which
+drops the flush.
+
 From release 1.3 each lane also checks every bank's clock gate in every run,
 at both lane counts:
 
@@ -1641,7 +1657,8 @@ The drain gives one read and one clear command per slot, and lane j takes
 those of slots 2j and 2j+1. A retiring layer is read from its slot's four
 banks in 256 consecutive cycles and leaves east as 256 beats, and the OR tree
 that joins the lanes' beats has two inputs. The first beat leaves 3 cycles
-after the drain's first read, as at four lanes. The ID register's low byte
+after the drain's first read and 9 after the drain starts, as at four
+lanes. The ID register's low byte
 is 2.
 
 Size
