@@ -401,3 +401,9 @@ Sign-off runs, each on a frozen copy of a flow run's results:
      - not run
      - not run
      - drain_first_beat (``runs/drain-first-beat.rst``)
+   * - signoff-check-1.4, all four configurations, the 1.3 pair then the ECO pair, and the first drain beat check
+     - a599f2b (``make signoff``), drain check at 981eb96 on the same RTL
+     - PASS, 31 passed for each 1.3 configuration and 32 for each ECO configuration; own scripts 10 of 10 on each layout; drain_first_beat FAIL at 9 cycles (listed)
+     - +21.2 (four lanes), +12.7 (two lanes, ECO)
+     - +8.7, +12.2
+     - none (``runs/signoff-check-1.4.rst``, 83 minutes)
