@@ -264,5 +264,9 @@ Not run
 =======
 
 DRC judged the default windows in this run, as sign-off always does. The
-further draws on the 1.4 layouts are in the record drc-windows-1.4. The
-commits after 912bd1e change only records and documents.
+further draws on the 1.4 layouts are in the record drc-windows-1.4.
+
+The own reset checks of the two four-lane layouts ran side by side in one
+folder in this run, so their two passes do not show that each judged its
+own netlist. Record xcheck-folders gives the cause and the fix, and run
+signoff-check-1.4 passed them again, each in its own folder.
