@@ -8,6 +8,11 @@ east to the tile combiner, and is loaded and read by software over APB. The
 behaviour at its ports is given in *wsg_slice interface*, and the design
 behind it in *wsg_slice specification*.
 
+A drain's first beat leaves 9 cycles after the drain starts, at both lane
+counts, where the requirements allow 6 (*wsg_slice interface*, section
+Window, retire and drain). A tile combiner that schedules on the first beat
+must allow for 9 cycles.
+
 Views
 =====
 
